@@ -1,0 +1,331 @@
+..
+   ==========================================================================
+   plan.rst : microarchitecture, floorplan and clocking
+   ==========================================================================
+
+Klamath-MTT design plan
+=======================
+
+Klamath-MTT is the leaf translation cache of one port of a 400G RDMA NIC.
+Two lookup ports translate virtual addresses of a domain into physical
+addresses through a 4-way, 512-set cache held in ten SRAM macros, closed in
+ASAP7 at 900 MHz. This plan gives the units, their pipeline and the
+signals between them, the floorplan and the clocking. The ports, formats
+and ordering rules that a user sees are in ``interface.rst``.
+
+1. Block overview
+-----------------
+
+The cache is split into two banks by VA[16]. Each bank has one 256x128 tag
+macro and four 256x64 data macros, one per way. The macros have one port,
+so lookups and maintenance share it through the bank arbiter.
+
+The following table lists the units. Every module but the top carries the
+prefix ``kmtt_``.
+
+==================  ==========  ========================================================
+Module              Instances   Work
+==================  ==========  ========================================================
+klamath_mtt         1           Top: wiring, reset synchronizers, counter events
+kmtt_port_in        2           Skid buffer of two, issue, slot and miss-queue credits
+kmtt_bank           2           Macros, bank arbiter, lookup read path, maintenance engine
+kmtt_bank_arb       2           Gives the macro port to rx, tx or maintenance each cycle
+kmtt_maint          2           Read-modify-write engine: reset sweep, fill, split, scrub
+kmtt_promoter       2           Install decision for a fill (no change, extend, new run)
+kmtt_splitter       2           Cut decision for an invalidated range
+kmtt_port_out       2           Answer tokens, merge, response queue of six
+kmtt_miss_queue     1           Waiting lookups, walk tags, answers, poison
+kmtt_fill_in        1           Decodes and holds one fill, routes it to its bank
+kmtt_inv_queue      1           Eight invalidations in order, poison, completion
+kmtt_regs           1           Registers and counters, core side of the ring handshake
+kmtt_ring_node      1           Ring pass-through, ring side of the handshake
+kmtt_sram_256x64    8           Data macro wrapper (fakeram_256x64)
+kmtt_sram_256x128   2           Tag macro wrapper (fakeram_256x128)
+kmtt_clock_gate     several     Integrated clock gate with test enable
+kmtt_sync_2ff       several     Two-flop synchronizer
+kmtt_reset_sync     4           Reset synchronizer with test bypass
+==================  ==========  ========================================================
+
+Shared types and widths are in ``kmtt_pkg``.
+
+2. Lookup pipeline
+------------------
+
+Edge E0 accepts a request into the port's skid buffer. An uncontended hit
+runs through four stages.
+
+=====  ======  ==============================================================  ===========
+Stage  Ends    Work                                                            Register
+=====  ======  ==============================================================  ===========
+S1     E1      Bank arbitration; set address to the bank's five macros         macro inputs, ``s1``
+S2     E2      Macro read, tag compare, range match, way select                ``b2``
+S3     E3      Parity check, PA add, permission check, hit or miss             ``b3``
+S4     E4      Crossbar to the port, merge with answers, response queue head   ``o4``
+=====  ======  ==============================================================  ===========
+
+The consumer takes the response at E5, so the latency is 5 cycles, one
+under the limit. The spare cycle is kept for the floorplan.
+
+2.1 Budgets at SS
+~~~~~~~~~~~~~~~~~
+
+The cycle is 1,111 ps. Setup uncertainty takes 33.4 ps and the 5% derates
+about 50 ps on a full path. S2 is the longest stage: the macro's 218 ps
+clock-to-output (240 ps with its 10% derate), a 32-bit compare (about
+120 ps), a 4-bit range compare and a 4-way select of 96 bits (about
+200 ps), and the wire across the bank (about 150 ps). That leaves about
+250 ps. S3 holds a 40-bit incrementer and the parity trees (about 350 ps).
+
+3. Unit interfaces
+------------------
+
+Signals between units use the names below. ``lookup`` is the packed type
+``kmtt_pkg::lookup_t`` = ``{va[47:0], dom[7:0], typ[1:0], tag[7:0]}``
+(66 bits). Every unit runs on ``clk`` with the synchronous active-low reset
+``core_rst_n``, except the ring side.
+
+3.1 Port input to bank
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port input presents its oldest waiting lookup to the bank named by
+VA[16]. The bank's arbiter grants it in the same cycle.
+
+===================  ====  ======  =========================================================
+Signal (per port)    From  Width   Meaning
+===================  ====  ======  =========================================================
+iss_valid            port  1       A lookup waits for its bank
+iss_bank             port  1       VA[16] of the lookup
+iss_lookup           port  66      The lookup
+iss_grant            bank  1       The bank takes it this cycle (from the bank of iss_bank)
+===================  ====  ======  =========================================================
+
+3.2 Bank result
+~~~~~~~~~~~~~~~
+
+Each bank presents one result a cycle from its ``b3`` register.
+
+===============  ======  =================================================================
+Signal           Width   Meaning
+===============  ======  =================================================================
+res_valid        1       A lookup finished S3
+res_port         1       0 receive, 1 transmit
+res_hit          1       A valid way with good parity covers the page (fault 0 or 1)
+res_lookup       66      The lookup
+res_pa           52      Physical address (0 on fault)
+res_perm         4       Permissions
+res_fault        2       0 or 1 (hits only)
+===============  ======  =================================================================
+
+A hit goes to its port's output. A miss goes to the miss queue. Because a
+port issues at most one lookup a cycle, each port gets at most one result
+a cycle from the two banks together.
+
+3.3 Credits
+~~~~~~~~~~~
+
+Each port input keeps two counters. The response slot counter starts at 6.
+It falls when a lookup is accepted or an answer token is issued, and rises
+when a response leaves the port or a result of the port misses at S3. The
+miss-queue counter ``held`` counts the port's lookups accepted and not yet
+finished: it rises at acceptance, and falls when a result of the port hits
+at S3 or the miss queue frees an entry of the port. A port is ready when,
+after this cycle's events, it has a slot not claimed by a waiting answer,
+its ``held`` is below ``MQ_DEPTH - 6``, the two ``held`` counts together
+are at most ``MQ_DEPTH - 2``, its skid buffer has room and the cache is
+ready.
+
+3.4 Answers
+~~~~~~~~~~~
+
+The miss queue offers each port its oldest answered entry. The port input
+issues an answer token in place of a lookup, taking a response slot. The
+token runs through a three-stage delay line in the port output, so that it
+reaches S4 in a cycle that no lookup of the port uses. At S4 the port output
+reads the entry's answer from the miss queue by index, writes it to the
+response queue, and the miss queue frees the entry.
+
+=======================  ==========  ==============================================================
+Signal (per port)        From        Meaning
+=======================  ==========  ==============================================================
+ans_valid, ans_index     miss queue  An answered entry of the port waits for a slot
+ans_take                 port in     The token is issued this cycle; the entry is marked delivering
+tok_valid, tok_index     port in     Into the port output's delay line (same cycle as ans_take)
+rd_index, rd_answer      port out    Read at S4: {pa, perm, fault, tag}
+free_valid, free_index   port out    The entry's answer was written at S4; the entry is freed
+=======================  ==========  ==============================================================
+
+3.5 Miss queue entries
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each entry holds one waiting lookup: port, lookup, the index of the group
+leader (the entry whose tag was sent), a poison bit on leaders, and the
+answer. An entry moves through these states.
+
+===========  ===============================================================
+State        Meaning
+===========  ===============================================================
+FREE         Empty
+SEND         Leader whose miss is not yet sent
+WALK         Leader whose miss was sent; or a member of a group waiting on it
+FILLING      The group's fill was taken by the maintenance engine
+ANSWERED     Answer held, waiting for a response slot
+DELIVERING   Token issued, answer read at S4
+===========  ===============================================================
+
+A result that misses compares its {dom, page} with every leader in SEND,
+WALK or FILLING. On a match it joins that group. Otherwise it becomes a
+new leader in SEND. Two misses can arrive in one cycle, one from each bank;
+they are for different pages. Misses are sent in index order of leaders in
+SEND, one a cycle, with ``miss_tag`` = leader index.
+
+3.6 Fill path
+~~~~~~~~~~~~~
+
+The fill input takes one fill and reads the leader named by its tag. It
+discards the fill when that entry is not a leader in WALK of the same
+domain and page. A poisoned leader sends its group back to SEND and the
+fill is discarded. A fault fill is answered at once. A translation fill is
+offered to the maintenance engine of its bank; the leader moves to FILLING
+when the engine takes it, and the engine signals ``fdone`` at W+4.
+
+=====================  ===========  =====================================================
+Signal                 From         Meaning
+=====================  ===========  =====================================================
+fop_valid, fop_*       fill in      Fill offered to bank page[4]: tag, dom, page, frame, perm
+fop_take               bank         The engine starts the fill this cycle
+fdone                  bank         The fill's write was at W, this is W+4
+ans_set_valid, *_tag   fill in      Answer the group: fault, frame, perm
+rewalk_valid, *_tag    fill in      Poisoned group goes back to SEND
+filling_valid, *_tag   fill in      Leader to FILLING (same cycle as fop_take)
+=====================  ===========  =====================================================
+
+The fill input withdraws its offer when the leader becomes poisoned before
+the engine takes it. A poison can only meet a leader in WALK: once the
+engine holds the fill, no other operation of that bank starts before its
+write.
+
+3.7 Invalidation path
+~~~~~~~~~~~~~~~~~~~~~
+
+The invalidation queue turns each invalidation into one operation per
+region it touches (two when the range crosses a region boundary, one per
+bank for ``inv_all``) and offers them to the engines.
+
+=====================  ===========  =======================================================
+Signal (per bank)      From         Meaning
+=====================  ===========  =======================================================
+iop_valid, iop_*       inv queue    dom, all, region (page[35:4]), lo, hi (page offsets)
+iop_take               bank         The engine starts the operation; poison is applied now
+iop_done               bank         W+3 of the operation's last write
+poison_*               inv queue    dom, all, region, lo, hi to the miss queue at iop_take
+=====================  ===========  =======================================================
+
+When every operation of the invalidation is done, the queue snapshots the
+miss-queue entries in ANSWERED or DELIVERING and waits until each of them
+has been freed. It then snapshots the occupancy of both response queues and
+waits until that many responses have left each port. It then pulses
+``inv_done`` and takes the next invalidation.
+
+3.8 Maintenance engine
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's engine runs one operation at a time. It reads the set's five
+macros at cycle R, captures and checks them at R+1, computes at R+2 and
+writes the tag macro and at most two data macros at W = R+3. The arbiter
+gives the engine its read slot (it wins after 4 waiting cycles) and always
+its write slot. After reset the engine writes 256 empty rows first.
+
+===============  ===================================================================
+Operation        Work
+===============  ===================================================================
+sweep            After reset: write zero to all five macros at each set
+fill             Promoter decision; a conflicting fill first runs a split of its page
+split            Splitter decision for one set (range or whole domain)
+inv_all          Split of the whole domain at every set, 256 operations
+scrub            Parity check of one set; removes bad ways
+===============  ===================================================================
+
+At R+1 the engine checks the parity of every valid way and treats a bad way
+as invalid. Its removal is written at W with the operation's other changes.
+
+3.9 Ring handshake
+~~~~~~~~~~~~~~~~~~
+
+The ring node holds the request (write, address, data) in ring-domain
+registers and toggles ``req_toggle``. The core side sees the toggle through
+``kmtt_sync_2ff``, performs the access in one cycle, holds the read data
+and status in core-domain registers and toggles ``ack_toggle``. The ring
+side sees it through ``kmtt_sync_2ff`` and sends the response. Data are
+stable for the whole handshake. Each side's toggle and synchronizer flops
+are reset by its own reset and by the other domain's reset, synchronized
+into its own domain, so that a lone reset never leaves the two toggles out
+of step.
+
+4. Clocks, resets and test
+--------------------------
+
+4.1 Clocks
+~~~~~~~~~~
+
+``clk`` clocks every core flop and all ten macros. ``ring_clk`` clocks the
+ring side of the node. Only the ring handshake and the resets cross between
+them. Clock gates (``kmtt_clock_gate``, an ICG with ``scan_en`` as test
+enable) gate the miss-queue entries, the invalidation queue, the ``b2`` and
+``b3`` stages, the response queues and the counters.
+
+4.2 Resets
+~~~~~~~~~~
+
+Every flop has a synchronous reset or none. ``kmtt_reset_sync`` gives each
+domain its reset from two flops; in test mode the raw reset passes through.
+The macros have no reset: the sweep clears them.
+
+4.3 Scan
+~~~~~~~~
+
+Every flop becomes an ASAP7 scan flop (SDFH, output QN, so chains invert).
+The flow swaps them and stitches 18 core chains and one ring chain by
+placement, each within one clock domain, at most 500 flops each. No
+lockup latches are needed. Macro chip enables are low while ``scan_en`` is
+high.
+
+5. Floorplan
+------------
+
+5.1 Outline
+~~~~~~~~~~~
+
+The core is a 1.6:1 rectangle at 52% starting utilization: the scan
+netlist's cell area plus 8,427 um2 of macros over the core area.
+
+5.2 Macros
+~~~~~~~~~~
+
+Bank 0 is in the west half and bank 1 in the east half, mirrored about the
+vertical centre line, each 84 um tall and placed low, over a south strip of
+about 12 um. Each bank has a stack of two data macros (ways 0 and 1, pins
+facing east), channel C1, the tag macro (pins west), channel C2 and a stack
+of two data macros (ways 2 and 3, pins west). C1 holds the tag compare of
+all ways and the select of ways 0 and 1.
+
+5.3 Logic and pins
+~~~~~~~~~~~~~~~~~~
+
+The receive port stages are on the west edge and the transmit port stages
+on the east edge. The miss queue, invalidation queue, fill input and the
+two maintenance engines are in the north strip. The ring node, registers
+and clock entry are in the south strip. Local density stays under 60% at
+placement.
+
+5.4 Power
+~~~~~~~~~
+
+M1 and M2 rails, M5 and M6 straps with a macro grid over the macros' M4
+pins, and M8 and M9 straps over the whole block with block pins on M9.
+Signals use M1 to M7.
+
+6. Size
+-------
+
+``MQ_DEPTH`` sets the size. It is chosen within 16 to 48 from the first
+placed count to come nearest 48,000 placed instances.

@@ -44,6 +44,15 @@ package kmtt_pkg;
     logic               reserved_lo;
   } way_data_t;
 
+  // Entry fields of a data word, without parity
+  typedef struct packed {
+    logic               kind;
+    logic [FRAME_W-1:0] frame;
+    logic [3:0]         head;
+    logic [3:0]         count;
+    logic [3:0]         perm;
+  } way_entry_t;
+
   // Answer returned to a port
   typedef struct packed {
     logic [PA_W-1:0]  pa;

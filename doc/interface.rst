@@ -390,10 +390,15 @@ removes every translation of the domain in every set of both banks.
 5.3 Walks in flight
 ~~~~~~~~~~~~~~~~~~~
 
-When an invalidation starts, every outstanding walk of a page that it
-covers is poisoned. A poisoned walk's fill, translation or fault, is not
-installed and not given to its lookups. The block sends the miss again with
-the same tag, and the lookups wait for the new fill.
+When an invalidation starts, every walk of a page that it covers, whose
+miss has been sent and whose fill has not yet started to install, is
+poisoned. A poisoned walk's fill, translation or fault, is not installed
+and not given to its lookups. The block sends the miss again with the same
+tag, and the lookups wait for the new fill. A fill that started to install
+before the invalidation started is installed and then cut, and its answers
+leave before ``inv_done``. The walker must read the page table after it
+takes the miss, and software changes the page table before it sends the
+invalidation.
 
 6. Parity
 ---------

@@ -200,9 +200,15 @@ filling_valid, *_tag   fill in      Leader to FILLING (same cycle as fop_take)
 =====================  ===========  =====================================================
 
 The fill input withdraws its offer when the leader becomes poisoned before
-the engine takes it. A poison can only meet a leader in WALK: once the
-engine holds the fill, no other operation of that bank starts before its
-write.
+the engine takes it. Poison applies to leaders in WALK only. A leader in
+FILLING is not poisoned: its install was written before the invalidation
+reads the set, and its answer is drained before ``inv_done``. A leader in
+SEND is not poisoned either, because its walk has not started and the
+walker reads the page table after it takes the miss.
+
+A miss that reaches the miss queue in the cycle in which its group is
+answered joins the group and is answered with it. The miss queue takes a
+fault answer and an ``fdone`` answer in the same cycle.
 
 3.7 Invalidation path
 ~~~~~~~~~~~~~~~~~~~~~
@@ -222,8 +228,9 @@ poison_*               inv queue    dom, all, region, lo, hi to the miss queue a
 
 When every operation of the invalidation is done, the queue snapshots the
 miss-queue entries in ANSWERED or DELIVERING and waits until each of them
-has been freed. It then snapshots the occupancy of both response queues and
-waits until that many responses have left each port. It then pulses
+has been freed. In the cycle after the last of them is freed, it snapshots
+the occupancy of both response queues and waits until that many responses
+have left each port. It then pulses
 ``inv_done`` and takes the next invalidation.
 
 3.8 Maintenance engine

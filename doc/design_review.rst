@@ -1,0 +1,84 @@
+..
+   ==========================================================================
+   design_review.rst : review findings, fixes and the tests that show them
+   ==========================================================================
+
+Klamath-MTT design review
+=========================
+
+The plan was reviewed twice before the RTL: once for ordinary operation,
+for limits and mode changes, and for budgets, and once more on the
+maintenance rules. Each finding below was worked through the plan as a
+concrete failing case. The fix is in ``interface.rst`` and ``plan.rst``.
+The last column names the bench run, directed case or flow run that
+shows it, and its state at the commit that the README names.
+
+1. First review
+---------------
+
+The following table lists the findings of the first review.
+
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+Id     Severity  Failing case                                                 Fix                                                          Shown by                                                State
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+DR-01  high      Run of pages 0-3 read-write, fill of page 4 read-only:        Extend or promote only when permissions and every other      case ``dr01_perm_change`` (run ``test=directed``)       passes
+                 the run grows and a write to page 4 passes                   field equal the run's
+DR-02  high      A read merged with a write on a read-only page gets the      Walker faults do not depend on type; each waiter is          case ``dr02_merged_types`` (run ``test=directed``)      passes
+                 write's answer                                               checked with its own type
+DR-03  high      Misses hold response slots and shared queue entries, so      A miss returns its slot at S3; per-port cap of               run ``test=dr03``: figures printed                      passes
+                 hits stop under a burst of slow misses                       ``MQ_DEPTH - 6`` entries
+DR-04  high      Old response held by low ``rsp_ready`` leaves after          ``inv_done`` waits for answered entries and for the          run ``test=ordering``: assertion with ``rsp_ready``     passes
+                 ``inv_done``                                                 responses queued up to W+3                                   throttled
+DR-05  high      A range crossing a 64 KB boundary, or two runs {4} and       One operation per region; every overlapped way is cut        case ``dr05_ranges``; random runs                       passes
+                 {5-8} overlapping pages 4-5, is cut only in part
+DR-06  high      A lone reset leaves the ring handshake toggles out of        Each side's toggles are reset by its own and the other       runs ``test=reset_core``, ``reset_ring``,               passes
+                 step: an access performed twice or unsent                    domain's synchronized reset                                  ``reset_both``
+DR-07  medium    The north strip is too dense (70 to 98% local density)       Banks low over a 12 um south strip; north strip 30 um        placement run: density map in ``runs/``                 see runs/
+DR-08  medium    The size budget cannot reach 48,000 inside the               Count buffers, tree and taps apart; set ``MQ_DEPTH`` from    synthesis and placement counts in ``runs/``             see runs/
+                 ``MQ_DEPTH`` range                                           the first placed count
+DR-09  medium    Chains pass 500 flops when ``MQ_DEPTH`` rises after K is     Fix K after ``MQ_DEPTH``; K = 19                             scan check ``scripts/check_scan.tcl``                   see runs/
+                 fixed
+DR-10  low       Outline sized from the final cell area gives 48%, not 52%    Size the core from the scan netlist plus macros at 52%       floorplan check ``scripts/check_floorplan.tcl``         see runs/
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+
+Two findings were not taken.
+
+=====  ===================================================  ====================================================================================
+Id     Finding                                              Reason
+=====  ===================================================  ====================================================================================
+DR-11  The size ceiling allows 144,000 synthesized cells    The ceiling is twice the estimate on purpose; the project counts placed instances
+DR-12  No sign-off goal on insertion delay and skew         The project's own script measures every flop and macro clock pin at every corner
+=====  ===================================================  ====================================================================================
+
+2. Second review
+----------------
+
+The second review read the maintenance and reset rules. The following
+table lists its cases.
+
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+Id     Severity  Failing case                                                 Fix                                                          Shown by                                                State
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+DR-13  high      A 64 KB entry with a flipped frame bit is split by an        Every maintenance operation checks the parity of every       case ``parity_corrupt_way`` (run ``test=directed``)     passes
+                 invalidation and written back with fresh parity, so later    valid way it reads and removes a bad way before any
+                 lookups return the wrong frame                               rule uses it
+DR-14  high      A walk sent before ``rst_n`` answers a new miss that         The walker cancels every walk and held fill while            case ``reset_walk`` (run ``test=directed``); Murphi     passes
+                 reuses its tag after the reset                               ``rst_n`` is asserted (interface.rst 7.2)                    model ``messages_no_cancel`` fails as expected
+DR-15  high      An upset sets a valid bit that an invalidation cleared       Clearing a valid bit without a data write also inverts       case ``parity_valid_upset`` (run ``test=directed``)     passes
+                 without rewriting the data word; the parity still matches    vtag bit 0, so the stored tag parity stays correct
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+
+3. Model check
+--------------
+
+The Murphi models of ``model_check.rst`` found two faults in the plan's
+rules, fixed in ``plan.rst`` 3.6 and 3.7.
+
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+Id     Severity  Failing case                                                 Fix                                                          Shown by                                                State
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+DR-16  high      An invalidation taken at W+1 of a fill poisons a leader in   Poison applies to leaders in WALK only; a FILLING leader's   Murphi model ``pipeline``; run ``test=ordering``        passes
+                 FILLING, whose answer is then lost                           answer is drained before ``inv_done``
+DR-17  high      A miss that joins its group in the cycle the group is        Such a miss is answered with its group                       Murphi model ``pipeline``; run ``test=ordering``        passes
+                 answered is never answered
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============

@@ -311,10 +311,11 @@ its slot back while it waits for the walk and takes a slot again when it is
 answered. An answered lookup takes a free slot before the port accepts a
 new lookup.
 
-The miss queue has ``MQ_DEPTH`` entries (32). A port accepts a lookup only
+The miss queue has ``MQ_DEPTH`` entries (16). A port accepts a lookup only
 when its own lookups in flight and waiting on walks stay below
-``MQ_DEPTH - 6`` and at least two entries of the whole queue are free.
-One port's misses therefore never stop the other port's hits.
+``MQ_DEPTH - 6``, and when the queue keeps an entry for it even if the
+other port accepts a lookup in the same cycle. One port's misses therefore
+never stop the other port's hits.
 
 When ``rsp_ready`` is low, responses wait in the port's queue of six. Once
 the six slots are held, ``req_ready`` goes low.
@@ -385,7 +386,9 @@ way of the domain and region that overlaps the range is cut:
   the victim).
 
 A 64 KB entry that is cut becomes one or two run entries. ``inv_all``
-removes every translation of the domain in every set of both banks.
+removes every translation of the domain in every set of both banks. It
+holds each bank's maintenance engine for about 1,030 cycles, and fills of
+that bank wait behind it.
 
 5.3 Walks in flight
 ~~~~~~~~~~~~~~~~~~~
@@ -427,8 +430,10 @@ two resets can be asserted alone, together or overlapping, in any order.
 7.2 Core reset
 ~~~~~~~~~~~~~~
 
-While ``rst_n`` is asserted and until the cache has been cleared, no port
-in the core domain accepts a transfer: ``rx_req_ready``, ``tx_req_ready``,
+The reset takes effect at the second or third ``clk`` edge after ``rst_n``
+falls, when its synchronizer passes it on. A transfer in those cycles is
+taken and then discarded by the reset. From then until the cache has been
+cleared, no port in the core domain accepts a transfer: ``rx_req_ready``, ``tx_req_ready``,
 ``fill_ready`` and ``inv_ready`` are low, and ``rx_rsp_valid``,
 ``tx_rsp_valid``, ``miss_valid`` and ``inv_done`` are low. After the
 synchronized release, each bank writes 256 empty rows to all five macros.
@@ -437,7 +442,8 @@ The ports become ready at most 300 cycles after ``rst_n`` rises.
 A core reset alone discards every lookup, response, miss, fill and
 invalidation in the block, clears the counters and sets the control
 register to its reset value. A ring access in progress ends with status
-retry, and a ring request that arrives for this node while the core
+retry, unless its response left within three ``ring_clk`` cycles of
+``rst_n`` falling, before the node saw the reset. A ring request that arrives for this node while the core
 domain is in reset is answered with status retry. Ring flits for other
 nodes pass as usual.
 
@@ -448,8 +454,9 @@ is answered after it. Tags are used again after a reset.
 7.3 Ring reset
 ~~~~~~~~~~~~~~
 
-While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low and incoming
-flits are dropped. A ring reset alone leaves lookups, fills and
+From the second or third ``ring_clk`` edge after ``ring_rst_n`` falls until
+the reset is released, ``ring_out_valid`` is low and incoming flits are
+dropped. A ring reset alone leaves lookups, fills and
 invalidations running, and keeps the registers. A register access already
 passed to the core domain completes there, and its response is discarded.
 
@@ -471,7 +478,8 @@ the following:
   with status retry.
 
 A response carries the node's own number, the request's write bit and
-address, and the status.
+address, and the status. It leaves no earlier than four ``ring_clk`` cycles
+after its request was taken.
 
 8.2 Registers
 ~~~~~~~~~~~~~
@@ -501,6 +509,9 @@ Address  Name          Access  Description
 =======  ============  ======  =====================================================
 
 Counters are 32 bits and wrap. "RC" means read-only, cleared by a write.
+Events of the cycle in which a clearing write is performed are counted
+after the clear, so ``MQ_HWM`` then reads the current occupancy. When both
+banks find a parity error in one cycle, ``PARITY_LOC`` records bank 1.
 
 9. Requests that meet
 ---------------------

@@ -5,7 +5,7 @@
 module klamath_mtt
   import kmtt_pkg::*;
 #(
-  parameter int MQ_DEPTH = 32
+  parameter int MQ_DEPTH = 16
 ) (
   // Clocks, resets and test
   input  logic         clk,

@@ -88,6 +88,7 @@ module kmtt_bank
 
   // S2
   way_tag_t [3:0]         read_tag;
+  way_data_t [3:0]        read_data;
   way_tag_t               expected_tag;
   logic [3:0]             s1_offset;
   logic [3:0]             way_hit;
@@ -111,6 +112,7 @@ module kmtt_bank
   logic                   parity_error;
   logic [3:0]             page_delta;
   logic [FRAME_W-1:0]     pa_frame;
+  logic [3:0]             b2_perm;
   logic                   allowed;
   logic                   b3_clk;
   logic                   b3_valid;
@@ -268,10 +270,11 @@ module kmtt_bank
   assign expected_tag = {1'b1, s1_lookup.dom, s1_lookup.va[47:25]};
   assign s1_offset    = s1_lookup.va[15:12];
 
-  always_comb begin
-    for (int way = 0; way < 4; way++) begin
-      way_hit[way] = (read_tag[way] == expected_tag) & (data_rdata[way][14:11] <= s1_offset) & ((s1_offset - data_rdata[way][14:11]) <= data_rdata[way][10:7]);
-    end
+  for (genvar way = 0; way < 4; way++) begin : g_match
+    assign read_data[way] = data_rdata[way];
+    assign way_hit[way]   = (read_tag[way] == expected_tag)
+                          & (read_data[way].head <= s1_offset)
+                          & ((s1_offset - read_data[way].head) <= read_data[way].count);
   end
 
   // Lowest way wins if an upset makes two ways match
@@ -280,12 +283,10 @@ module kmtt_bank
   assign way_select[2] = way_hit[2] & ~|way_hit[1:0];
   assign way_select[3] = way_hit[3] & ~|way_hit[2:0];
 
-  always_comb begin
-    hit_word = '0;
-    for (int way = 0; way < 4; way++) begin
-      hit_word = hit_word | ({55{way_select[way]}} & data_rdata[way][55:1]);
-    end
-  end
+  assign hit_word = ({55{way_select[0]}} & data_rdata[0][55:1])
+                  | ({55{way_select[1]}} & data_rdata[1][55:1])
+                  | ({55{way_select[2]}} & data_rdata[2][55:1])
+                  | ({55{way_select[3]}} & data_rdata[3][55:1]);
 
   assign hit_way = {way_select[3] | way_select[2], way_select[3] | way_select[1]};
 
@@ -325,7 +326,8 @@ module kmtt_bank
   assign parity_error   = b2_hit & ~(tag_parity_ok & data_parity_ok);
   assign page_delta     = b2_lookup.va[15:12] - b2_entry.head;
   assign pa_frame       = b2_entry.frame + FRAME_W'(page_delta);
-  assign allowed        = b2_entry.perm[b2_lookup.typ];
+  assign b2_perm        = b2_entry.perm;
+  assign allowed        = b2_perm[b2_lookup.typ];
 
   // b3 register
   always_ff @(posedge clk) begin
@@ -378,7 +380,9 @@ module kmtt_bank
   // Checks
   // --------------------------------------------------------------------------
 
-  a_rx_bank: assert property (@(posedge clk) disable iff (!core_rst_n) !rx_iss_valid || (rx_iss_lookup.va[16] == BANK[0]));
-  a_tx_bank: assert property (@(posedge clk) disable iff (!core_rst_n) !tx_iss_valid || (tx_iss_lookup.va[16] == BANK[0]));
+  a_rx_bank: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !rx_iss_valid || (rx_iss_lookup.va[16] == BANK[0]));
+  a_tx_bank: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !tx_iss_valid || (tx_iss_lookup.va[16] == BANK[0]));
 
 endmodule

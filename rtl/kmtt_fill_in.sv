@@ -50,10 +50,12 @@ module kmtt_fill_in
   output logic         ev_fill
 );
 
-  typedef enum logic [1:0] {
-    IDLE = 2'd0,
-    HOLD = 2'd1,
-    FILL = 2'd2
+  typedef enum logic [2:0] {
+    IDLE    = 3'd0,
+    CHECK   = 3'd1,
+    RESOLVE = 3'd2,
+    OFFER   = 3'd3,
+    FILL    = 3'd4
   } fill_state_t;
 
   fill_state_t state_q;
@@ -82,37 +84,45 @@ module kmtt_fill_in
     end
   end
 
-  // Check against the walk's leader
+  // Check against the walk's leader, then act a cycle later
+  // A poisoned leader or a fault fill goes to RESOLVE, never to OFFER. The
+  // offer comes from the state register, so a poison that arrives while it
+  // stands withdraws it a cycle later; the engine of that bank is then busy
+  // with the invalidation and cannot take the fill.
   logic walk_match;
-  logic discard;
-  logic rewalk;
-  logic fault_answer;
-  logic offer;
   logic take;
   logic done;
 
-  assign query_tag    = tag_q;
-  assign walk_match   = query_leader_walk & (query_dom == dom_q) & (query_page == page_q);
-  assign discard      = ~walk_match;
-  assign rewalk       = walk_match & query_poisoned;
-  assign fault_answer = walk_match & ~query_poisoned & fault_q;
-  assign offer        = walk_match & ~query_poisoned & ~fault_q;
-  assign take         = offer & (page_q[4] ? b1_fop_take : b0_fop_take);
-  assign done         = page_q[4] ? b1_fdone : b0_fdone;
+  assign query_tag  = tag_q;
+  assign walk_match = query_leader_walk & (query_dom == dom_q) & (query_page == page_q);
+  assign take       = page_q[4] ? b1_fop_take : b0_fop_take;
+  assign done       = page_q[4] ? b1_fdone : b0_fdone;
 
   always_comb begin
     state_next = state_q;
     unique case (state_q)
       IDLE: begin
         if (accept) begin
-          state_next = HOLD;
+          state_next = CHECK;
         end
       end
-      HOLD: begin
-        if (discard | rewalk | fault_answer) begin
+      CHECK: begin
+        if (!walk_match) begin
           state_next = IDLE;
-        end else if (take) begin
+        end else if (fault_q | query_poisoned) begin
+          state_next = RESOLVE;
+        end else begin
+          state_next = OFFER;
+        end
+      end
+      RESOLVE: begin
+        state_next = IDLE;
+      end
+      OFFER: begin
+        if (take) begin
           state_next = FILL;
+        end else if (query_poisoned) begin
+          state_next = IDLE;
         end
       end
       FILL: begin
@@ -136,9 +146,9 @@ module kmtt_fill_in
   assign fill_ready = ready_q;
   assign ev_fill    = accept;
 
-  // Offer, withdrawn as soon as the leader is poisoned
-  assign b0_fop_valid = (state_q == HOLD) & offer & ~page_q[4];
-  assign b1_fop_valid = (state_q == HOLD) & offer & page_q[4];
+  // Offer to the bank of page[4]
+  assign b0_fop_valid = (state_q == OFFER) & ~page_q[4];
+  assign b1_fop_valid = (state_q == OFFER) & page_q[4];
   assign fop_tag      = tag_q;
   assign fop_dom      = dom_q;
   assign fop_page     = page_q;
@@ -146,14 +156,14 @@ module kmtt_fill_in
   assign fop_perm     = perm_q;
 
   // Miss-queue updates
-  assign filling_valid = (state_q == HOLD) & take;
+  assign filling_valid = (state_q == OFFER) & take;
   assign filling_tag   = tag_q;
-  assign ans_set_valid = ((state_q == HOLD) & fault_answer) | ((state_q == FILL) & done);
+  assign ans_set_valid = ((state_q == RESOLVE) & ~query_poisoned) | ((state_q == FILL) & done);
   assign ans_set_tag   = tag_q;
   assign ans_set_fault = fault_q;
   assign ans_set_frame = frame_q;
   assign ans_set_perm  = perm_q;
-  assign rewalk_valid  = (state_q == HOLD) & rewalk;
+  assign rewalk_valid  = ((state_q == RESOLVE) | ((state_q == OFFER) & ~take)) & query_poisoned;
   assign rewalk_tag    = tag_q;
 
 endmodule

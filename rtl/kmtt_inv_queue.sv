@@ -179,6 +179,8 @@ module kmtt_inv_queue
   logic [1:0]          take;
   logic [1:0]          done;
   logic                inv_done_q;
+  logic                rx_leave_q;
+  logic                tx_leave_q;
 
   assign take           = {b1_iop_take, b0_iop_take};
   assign done           = {b1_iop_done, b0_iop_done};
@@ -186,8 +188,8 @@ module kmtt_inv_queue
   assign ops_done       = (pending_q == 2'b00) & (waiting_q == 2'b00);
   assign drain_next     = drain_q & ~freed_mask;
   assign answers_done   = (drain_next == '0);
-  assign rx_left_next   = rx_left_q - {2'd0, rx_rsp_leave & (rx_left_q != 3'd0)};
-  assign tx_left_next   = tx_left_q - {2'd0, tx_rsp_leave & (tx_left_q != 3'd0)};
+  assign rx_left_next   = rx_left_q - {2'd0, rx_leave_q & (rx_left_q != 3'd0)};
+  assign tx_left_next   = tx_left_q - {2'd0, tx_leave_q & (tx_left_q != 3'd0)};
   assign responses_done = (rx_left_next == 3'd0) & (tx_left_next == 3'd0);
   assign pop            = (state_q == DRAIN_RSP) & responses_done;
 
@@ -246,9 +248,15 @@ module kmtt_inv_queue
     end else begin
       drain_q <= drain_next;
     end
+    // Responses counted a cycle late
+    // rsp_ready is a late input, so leaves are registered first. The
+    // snapshot holds the occupancy after last cycle's leave, and each leave
+    // from the snapshot cycle on is counted one cycle after it.
+    rx_leave_q <= rx_rsp_leave;
+    tx_leave_q <= tx_rsp_leave;
     if (state_q == DRAIN_MQ) begin
-      rx_left_q <= rx_occupancy - {2'd0, rx_rsp_leave};
-      tx_left_q <= tx_occupancy - {2'd0, tx_rsp_leave};
+      rx_left_q <= rx_occupancy;
+      tx_left_q <= tx_occupancy;
     end else begin
       rx_left_q <= rx_left_next;
       tx_left_q <= tx_left_next;

@@ -60,12 +60,10 @@ module kmtt_maint
     WRITE
   } state_t;
 
-  typedef enum logic [1:0] {
-    OP_SCRUB,
-    OP_FILL,
-    OP_SPLIT,
-    OP_ALL
-  } op_t;
+  localparam logic [1:0] OP_SCRUB = 2'd0;
+  localparam logic [1:0] OP_FILL  = 2'd1;
+  localparam logic [1:0] OP_SPLIT = 2'd2;
+  localparam logic [1:0] OP_ALL   = 2'd3;
 
   state_t             state;
   logic               continue_op;
@@ -73,7 +71,7 @@ module kmtt_maint
   logic [SET_W-1:0]   read_addr;
 
   // Operation
-  op_t                op_kind;
+  logic [1:0]         op_kind;
   logic [DOM_W-1:0]   op_dom;
   logic [VTAG_W-1:0]  op_vtag;
   logic [3:0]         op_lo;
@@ -96,10 +94,14 @@ module kmtt_maint
   logic               check_clk;
   way_tag_t   [3:0]   read_tag;
   way_tag_t   [3:0]   cap_tag;
-  way_entry_t [3:0]   cap_entry;
-  logic [3:0]         cap_good;
   logic [3:0]         cap_bad;
+  way_data_t  [3:0]   read_data;
+  way_entry_t [3:0]   read_entry;
   logic [3:0]         read_parity_ok;
+  logic [3:0]         read_good;
+  logic [3:0]         read_bad;
+  logic [3:0]         read_domain;
+  logic [3:0]         read_region;
 
   // Decisions at R+2
   logic               compute_clk;
@@ -137,15 +139,21 @@ module kmtt_maint
   logic [3:0]         res_clear;
   logic [3:0]         res_write;
   logic [3:0]         res_upper;
-  logic [63:0]        res_lower_word;
-  logic [63:0]        res_upper_word;
+  way_entry_t         res_lower_entry;
+  way_entry_t         res_upper_entry;
+  way_data_t          lower_word;
+  way_data_t          upper_word;
   logic               res_promote;
   logic [1:0]         res_cut_count;
   logic               res_last;
-  logic [2:0]         res_bad_count;
-  logic [1:0]         res_bad_way;
+
+  // Events
+  logic [2:0]         bad_count;
+  logic [1:0]         bad_way;
 
   // Completion delay lines
+  logic               last_write;
+  logic               inv_op;
   logic [2:0]         iop_done_pipe;
   logic [3:0]         fdone_pipe;
 
@@ -306,10 +314,15 @@ module kmtt_maint
 
   assign read_tag = tag_rdata;
 
-  always_comb begin
-    for (int way = 0; way < 4; way++) begin
-      read_parity_ok[way] = ((^read_tag[way]) == data_rdata[way][2]) & ((^data_rdata[way][55:3]) == data_rdata[way][1]);
-    end
+  for (genvar way = 0; way < 4; way++) begin : g_check
+    assign read_data[way]      = data_rdata[way];
+    assign read_entry[way]     = read_data[way][55:3];
+    assign read_parity_ok[way] = ((^read_tag[way]) == read_data[way].tag_par)
+                               & ((^read_entry[way]) == read_data[way].data_par);
+    assign read_good[way]      = read_tag[way].valid & read_parity_ok[way];
+    assign read_bad[way]       = read_tag[way].valid & ~read_parity_ok[way];
+    assign read_domain[way]    = read_good[way] & (read_tag[way].dom == op_dom);
+    assign read_region[way]    = read_domain[way] & (read_tag[way].vtag == op_vtag);
   end
 
   kmtt_clock_gate u_cg_check (
@@ -321,27 +334,22 @@ module kmtt_maint
 
   always_ff @(posedge check_clk) begin
     cap_tag <= read_tag;
-    for (int way = 0; way < 4; way++) begin
-      cap_entry[way] <= data_rdata[way][55:3];
-      cap_good[way]  <= read_tag[way].valid & read_parity_ok[way];
-      cap_bad[way]   <= read_tag[way].valid & ~read_parity_ok[way];
-    end
+    cap_bad <= read_bad;
   end
 
   // --------------------------------------------------------------------------
-  // R+2: decisions
+  // R+1 selection and R+2 decisions, each unit with its own stage register
   // --------------------------------------------------------------------------
 
   kmtt_promoter u_promoter (
-    .way_tag     (cap_tag),
-    .way_entry   (cap_entry),
-    .way_good    (cap_good),
-    .promote_en  (promote_en),
-    .fill_dom    (op_dom),
-    .fill_vtag   (op_vtag),
+    .clk         (check_clk),
+    .way_entry   (read_entry),
+    .way_good    (read_good),
+    .way_region  (read_region),
     .fill_offset (op_lo),
-    .fill_frame  (op_frame),
     .fill_perm   (op_perm),
+    .promote_en  (promote_en),
+    .fill_frame  (op_frame),
     .victim      (lfsr[1:0]),
     .conflict    (prom_conflict),
     .write_valid (prom_write_valid),
@@ -353,11 +361,11 @@ module kmtt_maint
   );
 
   kmtt_splitter u_splitter (
-    .way_tag     (cap_tag),
-    .way_entry   (cap_entry),
-    .way_good    (cap_good),
-    .range_dom   (op_dom),
-    .range_vtag  (op_vtag),
+    .clk         (check_clk),
+    .way_entry   (read_entry),
+    .way_good    (read_good),
+    .way_domain  (read_domain),
+    .way_region  (read_region),
     .range_all   (op_kind == OP_ALL),
     .range_lo    (op_lo),
     .range_hi    (op_hi),
@@ -376,7 +384,7 @@ module kmtt_maint
 
   // A fill that conflicts with a covering way first cuts that page out
   assign reinstall    = (op_kind == OP_FILL) & prom_conflict;
-  assign use_split    = (op_kind == OP_SPLIT) | (op_kind == OP_ALL) | reinstall;
+  assign use_split    = inv_op | reinstall;
   assign use_promoter = (op_kind == OP_FILL) & ~prom_conflict;
   assign victim_used  = (use_split & split_victim_used) | (use_promoter & prom_victim_used);
   assign tag_parity   = ^{1'b1, op_dom, op_vtag};
@@ -417,15 +425,15 @@ module kmtt_maint
   );
 
   always_ff @(posedge compute_clk) begin
-    res_new        <= next_new;
-    res_clear      <= next_clear;
-    res_write      <= next_write;
-    res_upper      <= next_upper;
-    res_lower_word <= {8'd0, next_lower_entry, tag_parity, ^next_lower_entry, 1'b0};
-    res_upper_word <= {8'd0, next_upper_entry, tag_parity, ^next_upper_entry, 1'b0};
-    res_promote    <= use_promoter & prom_promote;
-    res_cut_count  <= use_split ? split_cut_count : 2'd0;
-    res_last       <= ~reinstall & ((op_kind != OP_ALL) | (op_set == SET_W'(255)));
+    res_new         <= next_new;
+    res_clear       <= next_clear;
+    res_write       <= next_write;
+    res_upper       <= next_upper;
+    res_lower_entry <= next_lower_entry;
+    res_upper_entry <= next_upper_entry;
+    res_promote     <= use_promoter & prom_promote;
+    res_cut_count   <= use_split ? split_cut_count : 2'd0;
+    res_last        <= ~reinstall & ((op_kind != OP_ALL) | (op_set == SET_W'(255)));
   end
 
   // --------------------------------------------------------------------------
@@ -449,14 +457,18 @@ module kmtt_maint
     end
   end
 
+  // Data words with fresh parity
+  assign lower_word = {8'd0, res_lower_entry, tag_parity, ^res_lower_entry, 1'b0};
+  assign upper_word = {8'd0, res_upper_entry, tag_parity, ^res_upper_entry, 1'b0};
+
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       if (state == SWEEP) begin
         data_wdata[way] = 64'd0;
       end else if (res_upper[way]) begin
-        data_wdata[way] = res_upper_word;
+        data_wdata[way] = upper_word;
       end else begin
-        data_wdata[way] = res_lower_word;
+        data_wdata[way] = lower_word;
       end
     end
   end
@@ -467,13 +479,16 @@ module kmtt_maint
   // Completion: iop_done at W+3, fdone at W+4
   // --------------------------------------------------------------------------
 
+  assign last_write = (state == WRITE) & res_last;
+  assign inv_op     = (op_kind == OP_SPLIT) | (op_kind == OP_ALL);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       iop_done_pipe <= 3'd0;
       fdone_pipe    <= 4'd0;
     end else begin
-      iop_done_pipe <= {iop_done_pipe[1:0], (state == WRITE) & res_last & ((op_kind == OP_SPLIT) | (op_kind == OP_ALL))};
-      fdone_pipe    <= {fdone_pipe[2:0], (state == WRITE) & res_last & (op_kind == OP_FILL)};
+      iop_done_pipe <= {iop_done_pipe[1:0], last_write & inv_op};
+      fdone_pipe    <= {fdone_pipe[2:0], last_write & (op_kind == OP_FILL)};
     end
   end
 
@@ -485,19 +500,19 @@ module kmtt_maint
   // --------------------------------------------------------------------------
 
   always_comb begin
-    res_bad_count = 3'd0;
-    res_bad_way   = 2'd0;
+    bad_count = 3'd0;
+    bad_way   = 2'd0;
     for (int way = 0; way < 4; way++) begin
-      res_bad_count = res_bad_count + {2'b0, cap_bad[way]};
+      bad_count = bad_count + {2'b0, cap_bad[way]};
       if (cap_bad[way]) begin
-        res_bad_way = 2'(way);
+        bad_way = 2'(way);
       end
     end
   end
 
-  assign ev_parity     = (state == COMPUTE) ? res_bad_count : 3'd0;
+  assign ev_parity     = (state == COMPUTE) ? bad_count : 3'd0;
   assign ev_parity_set = op_set;
-  assign ev_parity_way = res_bad_way;
+  assign ev_parity_way = bad_way;
   assign ev_promote    = (state == WRITE) & res_promote;
   assign ev_split      = (state == WRITE) ? res_cut_count : 2'd0;
 
@@ -505,8 +520,11 @@ module kmtt_maint
   // Checks
   // --------------------------------------------------------------------------
 
-  a_fill_bank: assert property (@(posedge clk) disable iff (!core_rst_n) !fop_valid || (fop_page[4] == BANK[0]));
-  a_inv_bank:  assert property (@(posedge clk) disable iff (!core_rst_n) !iop_valid || iop_all || (iop_region[0] == BANK[0]));
-  a_inv_range: assert property (@(posedge clk) disable iff (!core_rst_n) !iop_valid || iop_all || (iop_lo <= iop_hi));
+  a_fill_bank: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !fop_valid || (fop_page[4] == BANK[0]));
+  a_inv_bank: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !iop_valid || iop_all || (iop_region[0] == BANK[0]));
+  a_inv_range: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !iop_valid || iop_all || (iop_lo <= iop_hi));
 
 endmodule

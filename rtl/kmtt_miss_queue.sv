@@ -106,30 +106,32 @@ module kmtt_miss_queue
   } entry_answer_t;
 
   // Lowest set bit
+  // The prefix OR is built in log2(MQ_DEPTH) levels; a ripple chain here
+  // sets the depth of the allocation, miss and offer paths.
   function automatic logic [MQ_DEPTH-1:0] lowest_onehot(input logic [MQ_DEPTH-1:0] mask);
-    logic [MQ_DEPTH-1:0] seen;
-    seen[0] = 1'b0;
-    for (int i = 1; i < MQ_DEPTH; i++) begin
-      seen[i] = seen[i-1] | mask[i-1];
+    logic [MQ_DEPTH-1:0] below;
+    below = mask << 1;
+    for (int span = 1; span < MQ_DEPTH; span = span * 2) begin
+      below = below | (below << span);
     end
-    return mask & ~seen;
+    return mask & ~below;
   endfunction
 
   // Highest set bit
   function automatic logic [MQ_DEPTH-1:0] highest_onehot(input logic [MQ_DEPTH-1:0] mask);
-    logic [MQ_DEPTH-1:0] seen;
-    seen[MQ_DEPTH-1] = 1'b0;
-    for (int i = MQ_DEPTH - 2; i >= 0; i--) begin
-      seen[i] = seen[i+1] | mask[i+1];
+    logic [MQ_DEPTH-1:0] above;
+    above = mask >> 1;
+    for (int span = 1; span < MQ_DEPTH; span = span * 2) begin
+      above = above | (above >> span);
     end
-    return mask & ~seen;
+    return mask & ~above;
   endfunction
 
   // Round robin: first set bit at or above start, else the lowest
   function automatic logic [MQ_DEPTH-1:0] round_robin(input logic [MQ_DEPTH-1:0] mask,
                                                        input logic [5:0]          start);
     logic [MQ_DEPTH-1:0] upper;
-    upper = mask & ~((MQ_DEPTH'(1) << start) - MQ_DEPTH'(1));
+    upper = mask & ({MQ_DEPTH{1'b1}} << start);
     return (upper != '0) ? lowest_onehot(upper) : lowest_onehot(mask);
   endfunction
 
@@ -197,9 +199,8 @@ module kmtt_miss_queue
     entry_answer_t answer_next;
     logic          is_leader;
     logic [35:0]   page;
-    logic          b0_same;
-    logic          b1_same;
-    logic          answer_leader;
+    logic [43:0]   key;
+    logic          same;
     logic          b0_here;
     logic          b1_here;
     logic          alloc_here;
@@ -221,14 +222,13 @@ module kmtt_miss_queue
     assign page      = answer_q[i].page_frame[35:0];
 
     // CAM against group leaders
-    // A leader answered in this cycle leaves its group; a miss on its page
-    // then starts a new walk instead of joining a group that is closing.
-    assign answer_leader  = ans_set_valid & (ans_set_tag == INDEX);
+    // Page bit 4 is the bank, so each entry compares only against the miss
+    // of its own bank.
     assign leader_live[i] = is_leader & ((state_q[i] == SEND) | (state_q[i] == WALK) | (state_q[i] == FILLING));
-    assign b0_same        = (lookup_q[i].dom == b0_alloc_lookup.dom) & (page == b0_alloc_lookup.va[47:12]);
-    assign b1_same        = (lookup_q[i].dom == b1_alloc_lookup.dom) & (page == b1_alloc_lookup.va[47:12]);
-    assign b0_cam[i]      = leader_live[i] & b0_same & ~answer_leader;
-    assign b1_cam[i]      = leader_live[i] & b1_same & ~answer_leader;
+    assign key            = page[4] ? {b1_alloc_lookup.dom, b1_alloc_lookup.va[47:12]} : {b0_alloc_lookup.dom, b0_alloc_lookup.va[47:12]};
+    assign same           = ({lookup_q[i].dom, page} == key);
+    assign b0_cam[i]      = leader_live[i] & same & ~page[4];
+    assign b1_cam[i]      = leader_live[i] & same & page[4];
 
     // Poison of walks in flight
     // For inv_all the region carries the bank in bit 0, so that each bank's
@@ -357,10 +357,14 @@ module kmtt_miss_queue
   // Allocation slots: bank 0 takes the lowest free entry, bank 1 the highest
   assign b0_slot       = lowest_onehot(free_mask);
   assign b1_slot       = highest_onehot(free_mask);
-  assign b0_join       = (b0_cam != '0);
-  assign b1_join       = (b1_cam != '0);
+  // Joins
+  // A leader answered in this cycle leaves its group; a miss on its page
+  // then starts a new walk instead of joining it. The answer arrives late,
+  // so it is applied after the match reduction.
   assign b0_join_index = encode(b0_cam);
   assign b1_join_index = encode(b1_cam);
+  assign b0_join       = (b0_cam != '0) & ~(ans_set_valid & (ans_set_tag == b0_join_index));
+  assign b1_join       = (b1_cam != '0) & ~(ans_set_valid & (ans_set_tag == b1_join_index));
 
   // Miss output register
   assign send_any   = (send_mask != '0);
@@ -411,9 +415,11 @@ module kmtt_miss_queue
     end
   end
 
+  // The search starts from the registered pointer, so that a take reaches
+  // the offer through the mask alone; the pointer still only moves forward.
   always_ff @(posedge clk) begin
-    rx_ans_index_q <= encode(round_robin(rx_ready_mask & ~take_mask, rx_ptr_next));
-    tx_ans_index_q <= encode(round_robin(tx_ready_mask & ~take_mask, tx_ptr_next));
+    rx_ans_index_q <= encode(round_robin(rx_ready_mask & ~take_mask, rx_ptr_q));
+    tx_ans_index_q <= encode(round_robin(tx_ready_mask & ~take_mask, tx_ptr_q));
   end
 
   assign rx_ans_valid = rx_ans_valid_q;
@@ -421,17 +427,19 @@ module kmtt_miss_queue
   assign rx_ans_index = rx_ans_index_q;
   assign tx_ans_index = tx_ans_index_q;
 
-  // Answer reads at S4
+  // Answer reads for the ports
+  // pa is {frame, offset} for every fault code here; the port output zeroes
+  // it for faults after its read register, off this path.
   entry_answer_t rx_entry;
   entry_answer_t tx_entry;
 
   assign rx_entry           = answer_q[rx_rd_index[INDEX_W-1:0]];
   assign tx_entry           = answer_q[tx_rd_index[INDEX_W-1:0]];
-  assign rx_rd_answer.pa    = (rx_entry.fault == FAULT_NONE) ? {rx_entry.page_frame, lookup_q[rx_rd_index[INDEX_W-1:0]].offset} : '0;
+  assign rx_rd_answer.pa    = {rx_entry.page_frame, lookup_q[rx_rd_index[INDEX_W-1:0]].offset};
   assign rx_rd_answer.perm  = rx_entry.perm;
   assign rx_rd_answer.fault = rx_entry.fault;
   assign rx_rd_answer.tag   = lookup_q[rx_rd_index[INDEX_W-1:0]].tag;
-  assign tx_rd_answer.pa    = (tx_entry.fault == FAULT_NONE) ? {tx_entry.page_frame, lookup_q[tx_rd_index[INDEX_W-1:0]].offset} : '0;
+  assign tx_rd_answer.pa    = {tx_entry.page_frame, lookup_q[tx_rd_index[INDEX_W-1:0]].offset};
   assign tx_rd_answer.perm  = tx_entry.perm;
   assign tx_rd_answer.fault = tx_entry.fault;
   assign tx_rd_answer.tag   = lookup_q[tx_rd_index[INDEX_W-1:0]].tag;

@@ -98,9 +98,11 @@ module kmtt_port_in
   assign issue      = iss_valid & iss_grant;
 
   // Skid buffer update
+  // Payload registers load whenever the port is ready, not only on a
+  // transfer, so that req_valid (a late input) reaches the count alone.
   assign count_next  = count_q + {1'b0, accept} - {1'b0, issue};
-  assign head_load   = issue ? (count_q[1] | accept) : (accept & (count_q == 2'd0));
-  assign second_load = accept & (count_q == 2'd1) & ~issue;
+  assign head_load   = issue ? (count_q[1] | ready_q) : (ready_q & (count_q == 2'd0));
+  assign second_load = ready_q & (count_q == 2'd1) & ~issue;
 
   always_ff @(posedge clk) begin
     if (head_load) begin

@@ -81,7 +81,26 @@ module kmtt_port_out
     tok3_index_q <= tok2_index_q;
   end
 
-  assign rd_index   = tok3_index_q;
+  // Answer read at S3, merged at S4
+  // The entry is DELIVERING from the token on and is not written again, so
+  // reading it a cycle early keeps the miss-queue read out of S4. Its pa is
+  // zeroed here for faults.
+  answer_t token_answer_q;
+  logic    token_clk;
+
+  assign rd_index = tok2_index_q;
+
+  kmtt_clock_gate u_token_gate (
+    .clk       (clk),
+    .enable    (tok2_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token_answer_q <= rd_answer;
+  end
+
   assign free_valid = tok3_valid_q;
   assign free_index = tok3_index_q;
 
@@ -91,6 +110,7 @@ module kmtt_port_out
   logic    enq_valid;
   answer_t b0_answer;
   answer_t b1_answer;
+  answer_t token_answer;
   answer_t enq_answer;
 
   assign b0_sel = b0_res_valid & (b0_res_port == PORT_BIT) & b0_res_hit;
@@ -105,8 +125,13 @@ module kmtt_port_out
   assign b1_answer.fault = b1_res_fault;
   assign b1_answer.tag   = b1_res_lookup.tag;
 
+  assign token_answer.pa    = (token_answer_q.fault == FAULT_NONE) ? token_answer_q.pa : '0;
+  assign token_answer.perm  = token_answer_q.perm;
+  assign token_answer.fault = token_answer_q.fault;
+  assign token_answer.tag   = token_answer_q.tag;
+
   assign enq_valid  = b0_sel | b1_sel | tok3_valid_q;
-  assign enq_answer = b0_sel ? b0_answer : (b1_sel ? b1_answer : rd_answer);
+  assign enq_answer = b0_sel ? b0_answer : (b1_sel ? b1_answer : token_answer);
 
   // Response queue: head register and five stored entries
   logic       head_valid_q;

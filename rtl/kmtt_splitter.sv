@@ -5,14 +5,18 @@
 module kmtt_splitter
   import kmtt_pkg::*;
 (
-  input  way_tag_t   [3:0]       way_tag,
+  input  logic                   clk,
+
+  // R+1: set as read
   input  way_entry_t [3:0]       way_entry,
   input  logic [3:0]             way_good,
-  input  logic [DOM_W-1:0]       range_dom,
-  input  logic [VTAG_W-1:0]      range_vtag,
+  input  logic [3:0]             way_domain,
+  input  logic [3:0]             way_region,
   input  logic                   range_all,
   input  logic [3:0]             range_lo,
   input  logic [3:0]             range_hi,
+
+  // R+2: decision
   input  logic [1:0]             victim,
   output logic [3:0]             remove,
   output logic                   lower_valid,
@@ -26,87 +30,125 @@ module kmtt_splitter
   output logic                   victim_used
 );
 
-  logic [3:0]         owned;
+  logic [3:0][4:0]    last_page;
+  logic [3:0]         in_range;
   logic [3:0]         overlap;
   logic [3:0]         keeps_lower;
   logic [3:0]         keeps_upper;
-  logic [3:0][4:0]    last_page;
-  logic [1:0]         keep_lower_way;
-  logic [1:0]         keep_upper_way;
-  logic               free_any;
-  logic [1:0]         free_way;
-  logic               contained;
-  logic [1:0]         split_victim;
+  logic [3:0]         lower_select;
+  logic [3:0]         upper_select;
   way_entry_t         low_entry;
   way_entry_t         high_entry;
+  logic [4:0]         high_last;
+  logic               read_lower_valid;
+  logic               read_upper_valid;
+  logic               read_contained;
+  logic [1:0]         read_free_way;
+
+  // Stage register
+  logic               contained;
+  logic               free_any;
+  logic [1:0]         free_way;
+  logic [1:0]         keep_upper_way;
+  logic [FRAME_W-1:0] lower_base;
+  logic [3:0]         lower_head;
+  logic [3:0]         lower_perm;
+  logic [FRAME_W-1:0] upper_base;
+  logic [3:0]         upper_old_head;
+  logic [4:0]         upper_last;
+  logic [3:0]         upper_perm;
+
   logic [3:0]         upper_head;
   logic [3:0]         upper_delta;
-  logic [4:0]         high_last;
+  logic [1:0]         split_victim;
 
-  // Per-way overlap with the range
+  // --------------------------------------------------------------------------
+  // R+1: per-way overlap and selection
+  // --------------------------------------------------------------------------
+
+  for (genvar way = 0; way < 4; way++) begin : g_overlap
+    assign last_page[way]   = {1'b0, way_entry[way].head} + {1'b0, way_entry[way].count};
+    assign in_range[way]    = way_region[way]
+                            & (way_entry[way].head <= range_hi)
+                            & (last_page[way] >= {1'b0, range_lo});
+    assign overlap[way]     = range_all ? way_domain[way] : in_range[way];
+    assign keeps_lower[way] = overlap[way] & ~range_all & (way_entry[way].head < range_lo);
+    assign keeps_upper[way] = overlap[way] & ~range_all & (last_page[way] > {1'b0, range_hi});
+  end
+
+  // One-hot selection, lowest way first
+  assign lower_select = keeps_lower & ~(keeps_lower << 1) & ~(keeps_lower << 2) & ~(keeps_lower << 3);
+  assign upper_select = keeps_upper & ~(keeps_upper << 1) & ~(keeps_upper << 2) & ~(keeps_upper << 3);
+
   always_comb begin
+    low_entry  = '0;
+    high_entry = '0;
+    high_last  = '0;
     for (int way = 0; way < 4; way++) begin
-      last_page[way]   = {1'b0, way_entry[way].head} + {1'b0, way_entry[way].count};
-      owned[way]       = way_good[way] & (way_tag[way].dom == range_dom) & (range_all | (way_tag[way].vtag == range_vtag));
-      overlap[way]     = owned[way] & (range_all | ((way_entry[way].head <= range_hi) & (last_page[way] >= {1'b0, range_lo})));
-      keeps_lower[way] = overlap[way] & ~range_all & (way_entry[way].head < range_lo);
-      keeps_upper[way] = overlap[way] & ~range_all & (last_page[way] > {1'b0, range_hi});
+      low_entry  = low_entry | ({$bits(way_entry_t){lower_select[way]}} & way_entry[way]);
+      high_entry = high_entry | ({$bits(way_entry_t){upper_select[way]}} & way_entry[way]);
+      high_last  = high_last | ({5{upper_select[way]}} & last_page[way]);
     end
   end
 
-  assign remove = overlap & ~keeps_lower & ~keeps_upper;
-
-  // Way selection, lowest index first
+  // Lowest way without a good entry
   always_comb begin
-    keep_lower_way = 2'd0;
-    keep_upper_way = 2'd0;
-    free_way       = 2'd0;
-    for (int way = 3; way >= 0; way--) begin
-      if (keeps_lower[way]) begin
-        keep_lower_way = 2'(way);
-      end
-      if (keeps_upper[way]) begin
-        keep_upper_way = 2'(way);
-      end
-      if (!way_good[way]) begin
-        free_way = 2'(way);
-      end
+    if (!way_good[0]) begin
+      read_free_way = 2'd0;
+    end else if (!way_good[1]) begin
+      read_free_way = 2'd1;
+    end else if (!way_good[2]) begin
+      read_free_way = 2'd2;
+    end else begin
+      read_free_way = 2'd3;
     end
   end
 
-  assign free_any   = ~&way_good;
-  assign low_entry  = way_entry[keep_lower_way];
-  assign high_entry = way_entry[keep_upper_way];
-  assign high_last  = last_page[keep_upper_way];
+  assign read_lower_valid = |keeps_lower;
+  assign read_upper_valid = |keeps_upper;
+  assign read_contained   = |(keeps_lower & keeps_upper);
 
-  // One way holds pages on both sides of the range
-  assign contained    = |(keeps_lower & keeps_upper);
-  assign split_victim = (victim == keep_lower_way) ? victim + 2'd1 : victim;
-
-  // Lower part stays in its way
-  always_comb begin
-    lower_entry       = low_entry;
-    lower_entry.kind  = KIND_RUN;
-    lower_entry.count = range_lo - low_entry.head - 4'd1;
+  always_ff @(posedge clk) begin
+    remove            <= overlap & ~keeps_lower & ~keeps_upper;
+    lower_valid       <= read_lower_valid;
+    lower_way         <= {lower_select[3] | lower_select[2], lower_select[3] | lower_select[1]};
+    lower_base        <= low_entry.frame;
+    lower_head        <= low_entry.head;
+    lower_perm        <= low_entry.perm;
+    upper_valid       <= read_upper_valid;
+    keep_upper_way    <= {upper_select[3] | upper_select[2], upper_select[3] | upper_select[1]};
+    upper_base        <= high_entry.frame;
+    upper_old_head    <= high_entry.head;
+    upper_last        <= high_last;
+    upper_perm        <= high_entry.perm;
+    contained         <= read_contained;
+    free_any          <= ~&way_good;
+    free_way          <= read_free_way;
+    cut_count         <= read_contained ? 2'd1 : {1'b0, read_lower_valid} + {1'b0, read_upper_valid};
   end
 
-  // Upper part, in its way or in another way
-  assign upper_head  = range_hi + 4'd1;
-  assign upper_delta = upper_head - high_entry.head;
+  // --------------------------------------------------------------------------
+  // R+2: the cut parts and the way for a second run
+  // --------------------------------------------------------------------------
 
-  always_comb begin
-    upper_entry       = high_entry;
-    upper_entry.kind  = KIND_RUN;
-    upper_entry.frame = high_entry.frame + FRAME_W'(upper_delta);
-    upper_entry.head  = upper_head;
-    upper_entry.count = 4'(high_last - {1'b0, upper_head});
-  end
+  // Lower part keeps its frame and head
+  assign lower_entry.kind  = KIND_RUN;
+  assign lower_entry.frame = lower_base;
+  assign lower_entry.head  = lower_head;
+  assign lower_entry.count = range_lo - lower_head - 4'd1;
+  assign lower_entry.perm  = lower_perm;
 
-  assign lower_valid = |keeps_lower;
-  assign lower_way   = keep_lower_way;
-  assign upper_valid = |keeps_upper;
-  assign upper_new   = contained;
-  assign victim_used = contained & ~free_any;
+  // Upper part starts after the range
+  assign upper_head        = range_hi + 4'd1;
+  assign upper_delta       = upper_head - upper_old_head;
+  assign upper_entry.kind  = KIND_RUN;
+  assign upper_entry.frame = upper_base + FRAME_W'(upper_delta);
+  assign upper_entry.head  = upper_head;
+  assign upper_entry.count = 4'(upper_last - {1'b0, upper_head});
+  assign upper_entry.perm  = upper_perm;
+  assign split_victim      = (victim == lower_way) ? victim + 2'd1 : victim;
+  assign upper_new         = contained;
+  assign victim_used       = contained & ~free_any;
 
   always_comb begin
     if (!contained) begin
@@ -117,8 +159,5 @@ module kmtt_splitter
       upper_way = split_victim;
     end
   end
-
-  // Ways cut but not removed
-  assign cut_count = contained ? 2'd1 : {1'b0, lower_valid} + {1'b0, upper_valid};
 
 endmodule

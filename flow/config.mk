@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts design settings for klamath_mtt
+# ============================================================================
+
+KMTT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+KMTT_FLOW := $(KMTT_ROOT)/flow
+export KMTT_ROOT KMTT_FLOW
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = klamath_mtt
+export DESIGN_NICKNAME = klamath_mtt
+export PLATFORM        = asap7
+
+KMTT_RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(KMTT_ROOT)/design.json'))['files']))")
+export VERILOG_FILES      = $(addprefix $(KMTT_ROOT)/,$(KMTT_RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(KMTT_FLOW)/klamath_mtt_flow.sdc
+
+# Macros: the release's 256x64 data and 256x128 tag views only
+KMTT_MACROS = fakeram_256x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(KMTT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(KMTT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# LVT gives flops, clock buffers and logic; SLVT is for timing repair only.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_SCRIPT           = $(KMTT_FLOW)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core: cell area of the scan netlist plus the macros at 52%, 1.6 wide to 1 high.
+export KMTT_UTILIZATION  = 52
+export KMTT_ASPECT       = 1.6
+export KMTT_CORE_MARGIN  = 2.16
+
+# Bank clusters: south strip under the banks, channel C1 (tag compare and
+# ways 0 and 1), channel C2 (ways 2 and 3), keep-out around each macro, and
+# the west and east strips for the port stages.
+export KMTT_SOUTH_STRIP  = 12.0
+export KMTT_C1_WIDTH     = 16.0
+export KMTT_C2_WIDTH     = 10.0
+export KMTT_MACRO_HALO   = 1.0
+export KMTT_EDGE_STRIP   = 14.0
+
+export PRE_FLOORPLAN_TCL   = $(KMTT_FLOW)/floorplan_setup.tcl
+export FOOTPRINT_TCL       = $(KMTT_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(KMTT_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = $(KMTT_MACRO_HALO) $(KMTT_MACRO_HALO)
+export MACRO_ROWS_HALO_X   = $(KMTT_MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(KMTT_MACRO_HALO)
+export PDN_TCL             = $(KMTT_FLOW)/pdn.tcl
+
+# The stock floorplan step repairs setup without wires, which took over ten
+# minutes on the miss queue. The floorplan hook removes the synthesis
+# buffers instead, this setting skips the stock repair, and timing-driven
+# global placement sizes the cells with wire loads.
+export REMOVE_ABC_BUFFERS  = 1
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export POST_GLOBAL_PLACE_TCL  = $(KMTT_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(KMTT_FLOW)/place_finish.tcl
+export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_FINAL_REPORT_TCL = $(KMTT_FLOW)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Own scripts as prerequisites of the stages that source them
+# ----------------------------------------------------------------------------
+KMTT_RESULTS     = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+KMTT_CONSTRAINTS = $(wildcard $(KMTT_ROOT)/constraints/*.sdc) $(SDC_FILE)
+
+$(KMTT_RESULTS)/1_2_yosys.v:          $(SYNTH_SCRIPT) $(KMTT_CONSTRAINTS)
+$(KMTT_RESULTS)/2_1_floorplan.odb:    $(PRE_FLOORPLAN_TCL)
+$(KMTT_RESULTS)/3_3_place_gp.odb:     $(POST_GLOBAL_PLACE_TCL)
+$(KMTT_RESULTS)/3_5_place_dp.odb:     $(POST_DETAIL_PLACE_TCL)

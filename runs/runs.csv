@@ -1,0 +1,4 @@
+run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_instances,record
+01,2026-12-24,21:00,floorplan repair (stopped),-425.5,-333416.4,,,,32020,,2026-12-24_01_floorplan_repair.rst
+02,2026-12-24,21:40,detailed placement,-213.2,-34735.0,-9.6,1.06% tiles (congestion 1.056),,31790,66889,2026-12-24_02_first_placement.rst
+03,2026-12-24,21:40,detailed placement,-253.5,-44250.8,-9.3,1.31% tiles (congestion 1.057),,30771,66805,2026-12-24_03_outline_after_buffer_removal.rst

@@ -20,7 +20,7 @@ all: sim
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(TOP) $(RTL_FILES) tb/kmtt_upset_pkg.sv tb/models/*.sv
 
 # ----------------------------------------------------------------------------
 # Sign-off

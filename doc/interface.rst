@@ -344,10 +344,13 @@ poisoned (section 5.3):
    count 0) in an invalid way, or else in the way that the bank's victim
    counter names.
 
-The victim counter of each bank is a 16-bit linear feedback shift register
-(taps 16, 14, 13, 11; seed 0xACE1 after reset) that advances once each time
-an install or a split needs a victim. The victim is LFSR bits [1:0], plus
-one modulo four if that way is the one being split.
+A new entry goes to the lowest-numbered invalid way. When no way is
+invalid, the bank's victim counter names the way. The counter is a 16-bit
+Fibonacci linear feedback shift register (taps 16, 14, 13, 11; seed 0xACE1
+after reset) that shifts right, with bit 15 taking the XOR of bits 0, 2, 3
+and 5. The victim is bits [1:0] read before the shift, plus one modulo four
+when that way is the one being split. The counter shifts once each time an
+install or a split takes a victim.
 
 Lookups that read the set before the install's write see the old contents
 and those after it the new contents. A lookup that misses on the page
@@ -456,7 +459,8 @@ is answered after it. Tags are used again after a reset.
 
 From the second or third ``ring_clk`` edge after ``ring_rst_n`` falls until
 the reset is released, ``ring_out_valid`` is low and incoming flits are
-dropped. A ring reset alone leaves lookups, fills and
+dropped. A request sent in the first three ``ring_clk`` cycles after
+``ring_rst_n`` rises can also be dropped. A ring reset alone leaves lookups, fills and
 invalidations running, and keeps the registers. A register access already
 passed to the core domain completes there, and its response is discarded.
 
@@ -478,8 +482,8 @@ the following:
   with status retry.
 
 A response carries the node's own number, the request's write bit and
-address, and the status. It leaves no earlier than four ``ring_clk`` cycles
-after its request was taken.
+address, and the status. A response with status done leaves no earlier
+than four ``ring_clk`` cycles after its request was taken.
 
 8.2 Registers
 ~~~~~~~~~~~~~
@@ -505,7 +509,7 @@ Address  Name          Access  Description
 0x017    CNT_INV       RC      Invalidations completed (``inv_done`` pulses)
 0x018    CNT_FAULT     RC      Responses with fault not 0
 0x019    CNT_PARITY    RC      Parity errors found
-0x01A    CNT_CONFLICT  RC      Cycles in which a port's next lookup lost its bank
+0x01A    CNT_CONFLICT  RC      Lost bank cycles, counted for each port
 =======  ============  ======  =====================================================
 
 Counters are 32 bits and wrap. "RC" means read-only, cleared by a write.

@@ -47,8 +47,8 @@ dict set chains $ring_chain [lmap flop [lsort -real -index 1 [dict get $domains 
 
 # Stitching
 # A synchronizer's first stage never ends a chain, since a first stage that
-# drives a port fails the crossing check; it trades places with the flop
-# before it.
+# drives a port fails the crossing check: the last flop of the chain that is
+# no first stage moves to its end.
 proc output_net {inst_name} {
   set block  [ord::get_db_block]
   set output [[$block findInst $inst_name] findITerm QN]
@@ -67,8 +67,11 @@ dict for {chain flops} $chains {
   if {[llength $flops] > $chain_limit} {
     utl::error FLW 933 "scan chain $chain has [llength $flops] flops, over $chain_limit"
   }
-  if {[string match */stage1* [lindex $flops end]] && [llength $flops] > 1} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  for {set k [expr {[llength $flops] - 1}]} {$k >= 0} {incr k -1} {
+    if {![string match */stage1* [lindex $flops $k]]} {
+      set flops [concat [lreplace $flops $k $k] [list [lindex $flops $k]]]
+      break
+    }
   }
 
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]

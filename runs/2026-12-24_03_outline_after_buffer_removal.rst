@@ -100,6 +100,7 @@ Slack ps    Start group, end group
 -18.2       tx_rsp_ready (port), u_inv_queue/count_q
 -13.4       tx_req_valid (port), u_port_in_tx/iss_lookup
 +46.8       u_bank0/u_data3 macro, u_bank0/u_maint/u_promoter
++178.0      u_bank0/u_tag macro, u_bank0/b2_entry (lookup stage S2)
 ==========  ==========================================================
 
 Failing endpoints by unit: miss queue 255, transmit port input 58,

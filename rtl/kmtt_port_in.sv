@@ -57,6 +57,7 @@ module kmtt_port_in
   logic [1:0] count_q;
   logic [1:0] count_next;
   logic       accept;
+  logic       accept_q;
   logic       issue;
   logic       head_load;
   logic       second_load;
@@ -127,15 +128,17 @@ module kmtt_port_in
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      count_q <= 2'd0;
-      slots_q <= 3'(SLOTS);
-      held_q  <= 7'd0;
-      ready_q <= 1'b0;
+      count_q  <= 2'd0;
+      slots_q  <= 3'(SLOTS);
+      held_q   <= 7'd0;
+      ready_q  <= 1'b0;
+      accept_q <= 1'b0;
     end else begin
-      count_q <= count_next;
-      slots_q <= slots_next;
-      held_q  <= held_next;
-      ready_q <= ready_next;
+      count_q  <= count_next;
+      slots_q  <= slots_next;
+      held_q   <= held_next;
+      ready_q  <= ready_next;
+      accept_q <= accept;
     end
   end
 
@@ -144,6 +147,7 @@ module kmtt_port_in
   // two ports together never promise more than MQ_DEPTH entries.
   assign held = held_q + {6'd0, ready_q};
 
-  assign ev_accept = accept;
+  // Counted a cycle late, so that the input port does not reach the counter
+  assign ev_accept = accept_q;
 
 endmodule

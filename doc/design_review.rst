@@ -21,7 +21,7 @@ The following table lists the findings of the first review.
 =====  ========  ===========================================================  ===========================================================  ======================================================  ============
 Id     Severity  Failing case                                                 Fix                                                          Shown by                                                State
 =====  ========  ===========================================================  ===========================================================  ======================================================  ============
-DR-01  high      Run of pages 0-3 read-write, fill of page 4 read-only:        Extend or promote only when permissions and every other      case ``dr01_perm_change`` (run ``test=directed``)       passes
+DR-01  high      Run of pages 0-3 read-write, fill of page 4 read-only:       Extend or promote only when permissions and every other      case ``dr01_perm_change`` (run ``test=directed``)       passes
                  the run grows and a write to page 4 passes                   field equal the run's
 DR-02  high      A read merged with a write on a read-only page gets the      Walker faults do not depend on type; each waiter is          case ``dr02_merged_types`` (run ``test=directed``)      passes
                  write's answer                                               checked with its own type
@@ -33,12 +33,12 @@ DR-05  high      A range crossing a 64 KB boundary, or two runs {4} and       On
                  {5-8} overlapping pages 4-5, is cut only in part
 DR-06  high      A lone reset leaves the ring handshake toggles out of        Each side's toggles are reset by its own and the other       runs ``test=reset_core``, ``reset_ring``,               passes
                  step: an access performed twice or unsent                    domain's synchronized reset                                  ``reset_both``
-DR-07  medium    The north strip is too dense (70 to 98% local density)       Banks low over a 12 um south strip; north strip 30 um        placement run: density map in ``runs/``                 see runs/
-DR-08  medium    The size budget cannot reach 48,000 inside the               Count buffers, tree and taps apart; set ``MQ_DEPTH`` from    synthesis and placement counts in ``runs/``             see runs/
+DR-07  medium    The north strip is too dense (70 to 98% local density)       Banks low over a 12 um south strip; north strip 30 um        run 04: 7 of 769 bins over 60%, worst 64.1%             passes
+DR-08  medium    The size budget cannot reach 48,000 inside the               Count buffers, tree and taps apart; set ``MQ_DEPTH`` from    runs 02 to 04: ``MQ_DEPTH`` 16 gives 47,955 placed      passes
                  ``MQ_DEPTH`` range                                           the first placed count
-DR-09  medium    Chains pass 500 flops when ``MQ_DEPTH`` rises after K is     Fix K after ``MQ_DEPTH``; K = 19                             scan check ``scripts/check_scan.tcl``                   see runs/
+DR-09  medium    Chains pass 500 flops when ``MQ_DEPTH`` rises after K is     Fix K after ``MQ_DEPTH``; K = 19                             run 04: chains of 315 or 316 flops, K = 19              passes
                  fixed
-DR-10  low       Outline sized from the final cell area gives 48%, not 52%    Size the core from the scan netlist plus macros at 52%       floorplan check ``scripts/check_floorplan.tcl``         see runs/
+DR-10  low       Outline sized from the final cell area gives 48%, not 52%    Size the core from the scan netlist plus macros at 52%       run 04: 51.92% on the floorplan database                passes
 =====  ========  ===========================================================  ===========================================================  ======================================================  ============
 
 Two findings were not taken.

@@ -45,18 +45,18 @@ every cycle. The constant ``JOIN_BYPASS`` selects the rule of section 4.2.
 
 Both models use the smallest size at which requests meet.
 
-==================  ==================  ==================
-Item                Messages            Pipeline
-==================  ==================  ==================
-Domains             1                   1
-Pages, one region   2                   2
-Lookups in flight   2                   2
-Miss-queue entries  2                   2
-Walks in the walker 2                   2 (one per tag)
-Response slots      --                  2 (run also at 1)
-Invalidations       1 (1 or 2 pages)    1 (1 or 2 pages)
-Core resets         1                   0
-==================  ==================  ==================
+====================  ==================  ==================
+Item                  Messages            Pipeline
+====================  ==================  ==================
+Domains               1                   1
+Pages, one region     2                   2
+Lookups in flight     2                   2
+Miss-queue entries    2                   2
+Walks in the walker   2                   2 (one per tag)
+Response slots        --                  2 (run also at 1)
+Invalidations         1 (1 or 2 pages)    1 (1 or 2 pages)
+Core resets           1                   0
+====================  ==================  ==================
 
 Fields of idle records are undefined. The page table starts with each page
 mapped to F0 or unmapped and changes once to F1 or unmapped.

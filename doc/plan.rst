@@ -194,9 +194,9 @@ Signal                 From         Meaning
 fop_valid, fop_*       fill in      Fill offered to bank page[4]: tag, dom, page, frame, perm
 fop_take               bank         The engine starts the fill this cycle
 fdone                  bank         The fill's write was at W, this is W+4
-ans_set_valid, *_tag   fill in      Answer the group: fault, frame, perm
-rewalk_valid, *_tag    fill in      Poisoned group goes back to SEND
-filling_valid, *_tag   fill in      Leader to FILLING (same cycle as fop_take)
+ans_set_valid, \*_tag  fill in      Answer the group: fault, frame, perm
+rewalk_valid, \*_tag   fill in      Poisoned group goes back to SEND
+filling_valid, \*_tag  fill in      Leader to FILLING (same cycle as fop_take)
 =====================  ===========  =====================================================
 
 The fill input withdraws its offer when the leader becomes poisoned before

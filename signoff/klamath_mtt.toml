@@ -50,12 +50,6 @@ reason = "the flow swaps every flop for a scan flop after synthesis and stitches
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "ring_rst_n"]
-reason = "in shift mode test_mode bypasses the reset synchronizers and the tester holds both resets inactive"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "ring_rst_n"]
@@ -70,3 +64,16 @@ reason = "request and acknowledge toggles of the ring handshake, each through km
 scheme = "qualified"
 from   = ["u_ring_node*req_write*", "u_ring_node*req_addr*", "u_ring_node*req_wdata*", "u_regs*ack_status*", "u_regs*ack_rdata*"]
 reason = "request and response data are held stable from before their toggle until the other side has acknowledged it"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["miss_tag[4]", "miss_tag[5]"]
+reason = "miss_tag keeps the plan's six bits for up to 48 entries; at MQ_DEPTH 16 the two upper bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_desc[0]", "fill_desc[1]", "fill_desc[2]", "fill_desc[3]", "fill_desc[4]", "fill_desc[5]", "fill_desc[6]", "fill_desc[7]", "fill_desc[8]", "fill_desc[9]", "fill_desc[10]", "fill_desc[11]", "fill_desc[12]", "fill_desc[13]", "fill_desc[14]", "fill_desc[15]", "fill_desc[16]", "fill_desc[17]", "fill_desc[18]", "fill_desc[19]", "fill_desc[20]", "fill_desc[21]", "fill_desc[22]", "fill_desc[23]", "fill_desc[24]", "fill_desc[25]", "fill_desc[26]", "fill_desc[27]", "fill_desc[28]", "fill_desc[29]", "fill_desc[30]", "fill_desc[31]", "fill_desc[32]"]
+reason = "bits 32:0 of the fill descriptor are reserved and ignored (interface.rst 3.1)"

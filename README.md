@@ -10,7 +10,7 @@ answered from its fills while hits continue; a promoter grows runs into
 64 KB entries and a splitter cuts entries around invalidations. The block
 is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
-![Placement of run 04](runs/pictures/2026-12-24_04_placement.png)
+![Placement of run 06](runs/pictures/2026-12-24_06_placement.png)
 
 The block is **not signed off**. It is placed on its floorplan; clock
 tree, routing and the whole sign-off run are open.
@@ -18,23 +18,26 @@ tree, routing and the whole sign-off run are open.
 ## Targets and results
 
 The table holds the requirements' targets against what was measured. The
-bench and placement figures come from commit `c507873` (the CI run of that
-commit's tree, and run 04 of `runs/` on `230ebf9` where marked).
+figures come from run 06 of `runs/`: the CI sequence on a clean clone of
+commit `15cf92a`, whose RTL and flow are those of this commit, and `make
+timing` on its placed database. Later commits changed only documents and
+the sign-off configuration's crossing and structure entries.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | `signoff --only bench` |
 | Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | bench run `test=workload` |
 | Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle with 6 rx misses out | bench run `test=dr03` |
-| Coverage | 90% lines and branches | pass | `signoff --only coverage` |
+| Coverage | 90% lines and branches | pass (commit `cb48b9a`; not in CI before RTL freeze) | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| Placed instances | about 48,000 | 47,955 at `MQ_DEPTH` 16, before tree and hold buffers (run 04) | `scripts/count_cells.tcl` |
-| Outline | 1.6:1 at 52% | 207.198 x 129.600 um core, 51.92% (run 04) | `scripts/check_floorplan.tcl` |
-| Setup at SS, placed, ideal clocks | within 5% of 1,111 ps | WNS -21.0 ps, TNS -132.2 ps (run 04) | `make timing` |
+| Placed instances | about 48,000 | 47,701 at `MQ_DEPTH` 16, before tree and hold buffers | `scripts/count_cells.tcl` |
+| Outline | 1.6:1 at 52% | 207.144 x 129.600 um core, 51.89% on the floorplan | `scripts/check_floorplan.tcl` |
+| Setup at SS, placed, ideal clocks | within 5% of 1,111 ps | WNS +30.0 ps, TNS 0 ps; hold -10.5 ps before the tree | `make timing` |
 | Scan | chains of at most 500 | 18 core chains of 315 or 316, ring chain of 109 | `scripts/check_scan.tcl` |
 | SLVT share | at most 25% | 0% (no repair yet) | `scripts/count_cells.tcl` |
 | No 256x256 macro | none | none in netlist or placed layout | `scripts/check_macro_views.tcl` |
-| Early sign-off, both modes | pass | lock, taps, constrained, exceptions, sdc pass (PARTIAL) | `make early` |
+| Early sign-off, both modes | pass | taps, constrained, exceptions, sdc pass (PARTIAL) | `make early` |
+| Crossings and structure, placed netlist | pass | 5 of 5 and 7 of 7 items (on run 04's database) | `signoff --only crossings,structure` |
 | Clock insertion and skew | 350 ps, 80 ps | open: no tree yet (run 05 stopped) | |
 | Setup and hold at SS and FF, routed | met | open | |
 | Static IR drop | 3% per rail | open | |
@@ -47,7 +50,7 @@ Closed at this commit:
   (`doc/design_review.rst`) and Murphi models of the ordering rules
   (`doc/model_check.rst`, `make model`).
 - RTL of every unit at full size, with `MQ_DEPTH` = 16, chosen from the
-  first placed count: 66,805 placed instances at 32 entries, 47,955 at 16.
+  first placed count: 66,805 placed instances at 32 entries, 47,701 at 16.
   The miss queue costs about 1,000 cells an entry against 375 planned.
 - The bench: nine runs, all passing, with coverage and mutants above
   their bars.
@@ -67,8 +70,9 @@ Open:
   two lost banks in one cycle, and three in control logic (a counter's
   clock-gate enable, the engine's reinstall decision, the ring node's
   response capture).
-- Gate-level simulation, equivalence, crossings and structure have not
-  been run: they need the final netlist.
+- Gate-level simulation and equivalence have not been run: they need the
+  final netlist. Crossings and structure passed on the placed database
+  only.
 - The shift-mode setup figure leaves out registers behind clock gates,
   because OpenSTA passes no edge through an ICG whose SE is held at 1.
 - RTL is not frozen; the outline is computed on each run.

@@ -29,7 +29,7 @@ the sign-off configuration's crossing and structure entries.
 | Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | bench run `test=workload` |
 | Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle with 6 rx misses out | bench run `test=dr03` |
 | Coverage | 90% lines and branches | pass (commit `cb48b9a`; not in CI before RTL freeze) | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (commit of this README) | `signoff --only mutants` |
 | Placed instances | about 48,000 | 47,701 at `MQ_DEPTH` 16, before tree and hold buffers | `scripts/count_cells.tcl` |
 | Outline | 1.6:1 at 52% | 207.144 x 129.600 um core, 51.89% on the floorplan | `scripts/check_floorplan.tcl` |
 | Setup at SS, placed, ideal clocks | within 5% of 1,111 ps | WNS +30.0 ps, TNS 0 ps; hold -10.5 ps before the tree | `make timing` |
@@ -63,13 +63,12 @@ Open:
   hold buffers, with -404.5 ps hold on scan inputs behind clock gates.
   The planned tree is the next step.
 - Routing, GDS, the full sign-off run, power and IR drop.
-- Mutant survivors, each listed by `signoff --only mutants`: two in the
-  promoter's rule for a fill onto a page that a valid way already covers
-  (not reachable from the ports when the walker keeps the specification's
-  rules), one in the bank arbiter's port request, one in the counter of
-  two lost banks in one cycle, and three in control logic (a counter's
-  clock-gate enable, the engine's reinstall decision, the ring node's
-  response capture).
+- One mutant survives: the clock-gate enable of the miss counter held
+  open. The counter then reloads its own value in the cycles where the
+  gate was closed, so no port changes, only power; the tool's proof did
+  not set it aside. The promoter's rules for a fill onto a page that a
+  valid way already covers are reached only by an upset that makes a
+  removed way valid again with good parity (bench run `test=ordering`).
 - Gate-level simulation and equivalence have not been run: they need the
   final netlist. Crossings and structure passed on the placed database
   only.

@@ -207,8 +207,11 @@ SEND is not poisoned either, because its walk has not started and the
 walker reads the page table after it takes the miss.
 
 A miss that reaches the miss queue in the cycle in which its group is
-answered joins the group and is answered with it. The miss queue takes a
-fault answer and an ``fdone`` answer in the same cycle.
+answered does not join the closing group: it starts a new walk, so that it
+is never left in a group that has been answered. For a translation fill
+this cannot happen, since a lookup that reads the set after the install's
+write hits. The miss queue takes a fault answer and an ``fdone`` answer in
+the same cycle.
 
 3.7 Invalidation path
 ~~~~~~~~~~~~~~~~~~~~~

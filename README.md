@@ -20,16 +20,18 @@ tree, routing and the whole sign-off run are open.
 The table holds the requirements' targets against what was measured. The
 figures come from run 06 of `runs/`: the CI sequence on a clean clone of
 commit `15cf92a`, whose RTL and flow are those of this commit, and `make
-timing` on its placed database. Later commits changed only documents and
-the sign-off configuration's crossing and structure entries.
+timing` on its placed database. Later commits added bench checks, the
+sign-off configuration's crossing and structure entries, and documents;
+the mutant figure comes from `signoff --only lock,design,bench,coverage,mutants`
+on commit `489a5ee`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | `signoff --only bench` |
 | Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | bench run `test=workload` |
 | Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle with 6 rx misses out | bench run `test=dr03` |
-| Coverage | 90% lines and branches | pass (commit `cb48b9a`; not in CI before RTL freeze) | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (commit of this README) | `signoff --only mutants` |
+| Coverage | 90% lines and branches | pass (commit `489a5ee`; not in CI before RTL freeze) | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | Placed instances | about 48,000 | 47,701 at `MQ_DEPTH` 16, before tree and hold buffers | `scripts/count_cells.tcl` |
 | Outline | 1.6:1 at 52% | 207.144 x 129.600 um core, 51.89% on the floorplan | `scripts/check_floorplan.tcl` |
 | Setup at SS, placed, ideal clocks | within 5% of 1,111 ps | WNS +30.0 ps, TNS 0 ps; hold -10.5 ps before the tree | `make timing` |

@@ -79,6 +79,6 @@ Id     Severity  Failing case                                                 Fi
 =====  ========  ===========================================================  ===========================================================  ======================================================  ============
 DR-16  high      An invalidation taken at W+1 of a fill poisons a leader in   Poison applies to leaders in WALK only; a FILLING leader's   Murphi model ``pipeline``; run ``test=ordering``        passes
                  FILLING, whose answer is then lost                           answer is drained before ``inv_done``
-DR-17  high      A miss that joins its group in the cycle the group is        Such a miss starts a new walk                                Murphi model ``pipeline``; run ``test=ordering``        passes
+DR-17  high      A miss that joins its group in the cycle the group is        Such a miss starts a new walk                                run ``test=ordering``; the model checks the join rule   passes
                  answered is never answered
 =====  ========  ===========================================================  ===========================================================  ======================================================  ============

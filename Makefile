@@ -7,12 +7,16 @@ TOP     := klamath_mtt
 CONFIG  := signoff/$(TOP).toml
 BUILD   := build
 
-.PHONY: all lint sim cases test ci signoff-bench signoff-early signoff clean
+.PHONY: all lint sim cases test ci signoff-bench signoff-early signoff signoff-own clean
 
 all: sim
 
 -include tb/bench.mk
+-include tb/scan.mk
 -include flow/flow.mk
+-include flow/clock.mk
+-include flow/handoff.mk
+-include model/model.mk
 
 # ----------------------------------------------------------------------------
 # RTL checks
@@ -28,8 +32,21 @@ lint:
 signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-signoff:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+# The whole build from a clean checkout, the sign-off command, then the own
+# checks that it does not make, all on the final database.
+FINAL_ODB := build/flow/results/asap7/klamath_mtt/base/6_final.odb
+FULL_OUT  := $(BUILD)/signoff/full
+
+signoff-own:
+	$(MAKE) --no-print-directory clock-check CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FULL_OUT)/parasitics/slow.spef
+	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory xreset SCAN_ODB=$(FINAL_ODB)
+
+signoff: finish
+	status=0; \
+	signoff run $(CONFIG) --out $(FULL_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -334,6 +334,42 @@ M1 and M2 rails, M5 and M6 straps with a macro grid over the macros' M4
 pins, and M8 and M9 straps over the whole block with block pins on M9.
 Signals use M1 to M7.
 
+5.5 Power and IR drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is taken on the final netlist with extracted parasitics, at the
+typical corner, in the ``func`` mode. The activity comes from the bench's
+workload run (``+test=workload``), simulated on that netlist by the
+sign-off tool. Only the measured window of 20,000 cycles counts. The bench
+prints its ends as ``FIGURE workload_start_ns`` (7,305.8 ns) and
+``FIGURE workload_end_ns`` (29,545.8 ns), so warm-up and drain are left
+out. Each data macro adds 2.0 mW and each tag macro 3.5 mW, the
+specification's figures at full activity.
+
+Static IR drop is limited to 3% of the supply on each rail. The block is
+fed at the NIC top's supply bumps, not along the whole length of its M9
+pins, which would hide the drop in the M8 and M9 mesh. The top's bump map
+is not fixed, so a checkerboard array at 45.8 um pitch with every bump on
+supply is assumed. Each net then has a bump every 64.8 um (three strap
+pitches) in both directions, and each bump lands on the nearest M9 strap
+of its net. The following table gives the feed points in die coordinates.
+A top that feeds the straps more sparsely than this sees more drop.
+
+======  ===========================  =============  ======
+Net     x (um)                       y (um)         Points
+======  ===========================  =============  ======
+VDD     6.56, 71.36, 136.16, 200.96  18.36, 83.16   8
+VSS     47.36, 112.16, 176.96        50.76, 115.56  6
+======  ===========================  =============  ======
+
+The points are set for the 211.464 x 133.920 um die and move with the
+outline.
+
+The power and IR checks were run on the placed database of this outline
+(``-D stage=3_place``). Neither gave a figure, because extraction finds
+no routed net before routing. The power and IR figures are open until
+the block is routed.
+
 6. Size
 -------
 

@@ -77,3 +77,33 @@ reason = "miss_tag keeps the plan's six bits for up to 48 entries; at MQ_DEPTH 1
 what   = "unread_input"
 names  = ["fill_desc[0]", "fill_desc[1]", "fill_desc[2]", "fill_desc[3]", "fill_desc[4]", "fill_desc[5]", "fill_desc[6]", "fill_desc[7]", "fill_desc[8]", "fill_desc[9]", "fill_desc[10]", "fill_desc[11]", "fill_desc[12]", "fill_desc[13]", "fill_desc[14]", "fill_desc[15]", "fill_desc[16]", "fill_desc[17]", "fill_desc[18]", "fill_desc[19]", "fill_desc[20]", "fill_desc[21]", "fill_desc[22]", "fill_desc[23]", "fill_desc[24]", "fill_desc[25]", "fill_desc[26]", "fill_desc[27]", "fill_desc[28]", "fill_desc[29]", "fill_desc[30]", "fill_desc[31]", "fill_desc[32]"]
 reason = "bits 32:0 of the fill descriptor are reserved and ignored (interface.rst 3.1)"
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+[power]
+
+# Activity over the measured window of the workload run
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# Supply bumps
+# The NIC top's bump map is not fixed yet. The sources take a 45.8 um
+# bump array over the block, every bump on supply and VDD and VSS in a
+# checkerboard, so each net has a bump every 64.8 um in x and y (three
+# strap pitches) and the VSS lattice sits 32.4 um off the VDD one in both
+# directions. A top that lands its bumps or Pad-layer mesh more sparsely
+# sees more drop than this run. Each bump lands on the centre line of the
+# nearest M9 strap of its net (straps 1.6 um wide at a 21.6 um pitch).
+# The points fit the 211.464 x 133.920 um die and move with the outline.
+#   VDD straps at x = 6.56 + 21.6 k, bumps on k = 0, 3, 6, 9, y = 18.36, 83.16
+#   VSS straps at x = 4.16 + 21.6 k, bumps on k = 2, 5, 8,    y = 50.76, 115.56
+sources.VDD = [
+  ["M9",   6.56,  18.36], ["M9",  71.36,  18.36], ["M9", 136.16,  18.36], ["M9", 200.96,  18.36],
+  ["M9",   6.56,  83.16], ["M9",  71.36,  83.16], ["M9", 136.16,  83.16], ["M9", 200.96,  83.16],
+]
+sources.VSS = [
+  ["M9",  47.36,  50.76], ["M9", 112.16,  50.76], ["M9", 176.96,  50.76],
+  ["M9",  47.36, 115.56], ["M9", 112.16, 115.56], ["M9", 176.96, 115.56],
+]

@@ -1,0 +1,154 @@
+..
+   ==========================================================================
+   integration.rst : hand-off views and what the top level needs
+   ==========================================================================
+
+Klamath-MTT integration notes
+=============================
+
+Klamath-MTT is handed to the NIC top level as one hard block, ``klamath_mtt``,
+routed in ASAP7 with signals on M1 to M7 and supplies on M8 and M9. The NIC
+places two copies, one per port, which differ only in the ``ring_node_id``
+strap. ``make handoff`` writes the views from the routed database, and
+``make handoff-check`` checks them.
+
+1. Views
+--------
+
+``make handoff`` reads ``build/flow/results/asap7/klamath_mtt/base/6_final.odb``
+and the ``6_final.gds`` beside it, and writes the following files to
+``build/handoff/views/``. Another database can be named with
+``HANDOFF_ODB=path``. A routed database (``6_final.odb``) without its GDS
+stops the target. Any other database gives no GDS and, without signal
+wires, a SPEF of placement estimates.
+
+========================  ====================================================  ==========================
+File                      Contents                                              Written by
+========================  ====================================================  ==========================
+klamath_mtt.gds           Layout, as streamed by the flow                       copy of ``6_final.gds``
+klamath_mtt.lef           Abstract: outline, pins, every used layer blocked     ``write_abstract_lef``
+klamath_mtt.v             Netlist without taps, fill and decap                  ``write_verilog``
+klamath_mtt_nominal.spef  Parasitics of every signal net                        ``extract_parasitics``
+klamath_mtt_func.sdc      Functional constraints against this layout            ``write_sdc``
+klamath_mtt_shift.sdc     Scan shift constraints against this layout            ``write_sdc``
+klamath_mtt_ss.lib        Timing model at SS                                    ``write_timing_model``
+klamath_mtt_tt.lib        Timing model at TT                                    ``write_timing_model``
+klamath_mtt_ff.lib        Timing model at FF                                    ``write_timing_model``
+klamath_mtt_pins.csv      Signal pins: name, direction, edge, layer, x, y (um)  database query
+========================  ====================================================  ==========================
+
+The scripts are ``flow/handoff_*.tcl``, one OpenROAD session for each view.
+``make handoff-check`` fails when a view is missing or empty, when the
+abstract's signal pins differ in number from the netlist's ports or from
+the rows of the pin order, when a signal pin is not on its edge (section
+4), when a supply pin is not on M9, or when a timing model lacks ``clk``
+or ``ring_clk`` as a clock pin. ``make handoff-check-fail`` shows it failing on four damaged
+copies (``tests/cases/flow/handoff_*.tcl``).
+
+2. Corners and models
+---------------------
+
+Each timing model is written in an OpenROAD session that loads its corner
+alone, because with several corners loaded every model takes the slow
+corner's clock-to-output. The following table gives the corners.
+
+======  ======  ===========  ===================================================
+Model   Supply  Temperature  Cell libraries
+======  ======  ===========  ===================================================
+ss      0.63 V  100 C        ASAP7 LVT and SLVT, SS
+tt      0.70 V  25 C         ASAP7 LVT and SLVT, TT
+ff      0.77 V  0 C          ASAP7 LVT and SLVT, FF
+======  ======  ===========  ===================================================
+
+The kit has one set of extraction rules, so ``klamath_mtt_nominal.spef``
+serves every corner. The SRAM macros have typical views only, which are
+used at every corner, so the models' figures on paths through a macro are
+estimates.
+
+The models are written in the ``func`` mode from the committed constraints,
+with the clocks propagated through the built tree and without the ports'
+driving cells, since ``write_timing_model`` would add a driver's delay to
+every arc from its port. The tool also sets the port delays, loads and
+derates aside. The models therefore carry no on-chip variation, and the
+top applies its own derates to the block's arcs. The shift mode has no
+model.
+
+3. Clocks and port budgets
+--------------------------
+
+The block has two clocks, which are asynchronous to each other. The
+following table lists them.
+
+==========  =========  ====================================================
+Port        Period     Use
+==========  =========  ====================================================
+clk         1.111 ns   Core logic and the ten SRAM macros
+ring_clk    10 ns      Register ring node
+==========  =========  ====================================================
+
+In the ``shift`` mode both clocks run at 10 ns. The specification limits
+the insertion delay of the block's tree to 350 ps at every flop and macro
+clock pin, with a skew of at most 80 ps, at every corner. Each model gives
+the insertion delay at its clock pins (``min_clock_tree_path`` and
+``max_clock_tree_path``), and the top balances the registers that face the
+block against it.
+
+The block's constraints assume the following delays outside the block,
+counted from the mean clock arrival at the block's registers, with a
+``BUFx4_ASAP7_75t_L`` driving each input and 8 fF on each output.
+
+====================================================  =========  ========
+Ports                                                 Clock      Outside
+====================================================  =========  ========
+rx_*                                                  clk        500 ps
+tx_*                                                  clk        610 ps
+fill_*, miss_*, inv_*                                 clk        445 ps
+ring_in_*, ring_out_*, ring_node_id, scan chain 18    ring_clk   4,000 ps
+scan_en, test_mode, scan chains 0 to 17               clk        445 ps
+====================================================  =========  ========
+
+In the SDC views each port delay names the clock pin of the register
+nearest the mean arrival (``-reference_pin``), so they apply where the
+block's netlist is timed flat. The resets ``rst_n`` and ``ring_rst_n`` are
+bounded to one core period and have no hold check.
+
+4. Pins and supplies
+--------------------
+
+Every signal pin lies on the outline, in the order of
+``klamath_mtt_pins.csv``. The file is sorted by edge (north, east, south,
+west), then from the lower x or y coordinate. The following table gives the
+edges.
+
+=====  =========================================================  =====  ====
+Edge   Ports                                                      Layer  Pins
+=====  =========================================================  =====  ====
+West   ``rx_*``                                                   M4     136
+East   ``tx_*``                                                   M4     136
+North  ``miss_*``, ``fill_*``, ``inv_*``, from the west            M5     236
+South  ``clk``, ``ring_clk``, resets, ring, scan, ``test_mode``   M5     156
+=====  =========================================================  =====  ====
+
+``clk`` enters at the middle of the south edge, with ``rst_n``,
+``scan_en`` and ``test_mode`` to its west, and ``ring_clk``, ``ring_rst_n``
+and the ring ports to its east. Scan chain ``i`` has its input and output together in
+the ``i``-th of 18 columns from the west, and the ring chain (index 18) is
+east of the ring ports.
+
+``VDD`` and ``VSS`` are pins on M9: straps 1.6 um wide running north to
+south over the core, alternating, each net at a pitch of 21.6 um. The
+abstract blocks every layer that the block uses (M1 to M9) over the whole
+outline, so the top routes nothing across the block and joins the supplies
+on the M9 pins. The netlist has no supply ports.
+
+5. Views built so far
+---------------------
+
+The target has been run on the placed database only (``3_place.odb``,
+47,701 instances, before the clock tree), to develop the scripts. That run
+gave no GDS, a SPEF of placement estimates, and models whose clock paths
+have no tree (about 3 ns to the registers), so none of its views is for
+integration. The whole target took 5.5 to 6.1 minutes in three runs with
+four threads, and the largest session (``klamath_mtt_func.sdc``, three
+corners) used 2.1 GB.
+No view has been built from a routed database yet.

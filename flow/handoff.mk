@@ -1,0 +1,125 @@
+# ============================================================================
+# handoff.mk : hand-off views for chip integration
+# ============================================================================
+
+FLOW_HOME       ?= /opt/orfs/flow
+HANDOFF_ODB     ?= build/flow/results/asap7/klamath_mtt/base/6_final.odb
+HANDOFF_GDS     ?= $(dir $(HANDOFF_ODB))6_final.gds
+HANDOFF_CORES   ?= 4
+HANDOFF_BUILD   := $(CURDIR)/build/handoff
+HANDOFF_VIEWS   := $(HANDOFF_BUILD)/views
+HANDOFF_LOGS    := $(HANDOFF_BUILD)/logs
+HANDOFF_CASES   := $(HANDOFF_BUILD)/cases
+HANDOFF_DB      := $(HANDOFF_BUILD)/db/klamath_mtt.odb
+HANDOFF_ENV     := $(HANDOFF_BUILD)/platform.sh
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_RC      := nominal
+HANDOFF_MODES   := func shift
+
+# Only the routed database comes with a GDS, and must.
+HANDOFF_ROUTED  := $(filter 6_final.odb,$(notdir $(HANDOFF_ODB)))
+
+HANDOFF_FILES := \
+  $(if $(HANDOFF_ROUTED),klamath_mtt.gds) \
+  klamath_mtt.lef \
+  klamath_mtt.v \
+  klamath_mtt_$(HANDOFF_RC).spef \
+  $(foreach mode,$(HANDOFF_MODES),klamath_mtt_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),klamath_mtt_$(corner).lib) \
+  klamath_mtt_pins.csv
+
+HANDOFF_SPEF := $(HANDOFF_VIEWS)/klamath_mtt_$(HANDOFF_RC).spef
+HANDOFF_SDCS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# One timed OpenROAD session with the platform's settings
+handoff_run = @echo "handoff: $(1)"; \
+  mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_LOGS) $(HANDOFF_BUILD)/scratch; \
+  . $(HANDOFF_ENV) && \
+  KMTT_ROOT=$(CURDIR) KMTT_ODB=$(HANDOFF_DB) KMTT_VIEWS=$(HANDOFF_VIEWS) \
+  KMTT_SCRATCH=$(HANDOFF_BUILD)/scratch KMTT_SPEF=$(HANDOFF_SPEF) \
+  KMTT_RC_CORNER=$(HANDOFF_RC) KMTT_ROUTED=$(if $(HANDOFF_ROUTED),1,0) $(3) \
+  /usr/bin/time -f "$(1): %e s, %M kB" -o $(HANDOFF_LOGS)/$(1).time \
+  openroad -no_init -no_splash -exit -threads $(HANDOFF_CORES) $(2) \
+    > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+
+.PHONY: handoff handoff-check handoff-check-fail handoff-clean FORCE
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+handoff: $(addprefix $(HANDOFF_VIEWS)/,$(HANDOFF_FILES))
+	@cat $(HANDOFF_LOGS)/*.time
+	@ls -l $(HANDOFF_VIEWS)
+
+# Library lists and extraction rules, as the flow's settings give them
+$(HANDOFF_ENV): flow/config.mk
+	@echo "handoff: platform settings"
+	@mkdir -p $(@D)
+	@set -o pipefail; \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(HANDOFF_BUILD)/orfs \
+	  print-PLATFORM_DIR print-RCX_RULES print-ADDITIONAL_LIBS \
+	  print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
+	| sed -n -E 's/^([A-Z_]+): (.*)$$/export \1="\2"/p' > $@.new
+	@test $$(grep -c '^export' $@.new) -eq 6
+	@mv $@.new $@
+
+# The database is copied only when it differs, so that the views follow it.
+# A new database clears the views, so that none of the old set remains.
+$(HANDOFF_DB): FORCE
+	@test -f $(HANDOFF_ODB) || { echo "handoff: no database $(HANDOFF_ODB)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_ODB) $@ || { echo "handoff: database $(HANDOFF_ODB)"; rm -rf $(HANDOFF_VIEWS); cp $(HANDOFF_ODB) $@; }
+
+$(HANDOFF_VIEWS)/klamath_mtt.gds: FORCE
+	@test -f $(HANDOFF_GDS) || { echo "handoff: the routed database has no GDS $(HANDOFF_GDS)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_GDS) $@ || { echo "handoff: gds"; cp $(HANDOFF_GDS) $@; }
+
+$(HANDOFF_VIEWS)/klamath_mtt.lef: $(HANDOFF_DB) $(HANDOFF_ENV) flow/handoff_lef.tcl
+	$(call handoff_run,lef,flow/handoff_lef.tcl)
+
+$(HANDOFF_VIEWS)/klamath_mtt.v: $(HANDOFF_DB) $(HANDOFF_ENV) flow/handoff_netlist.tcl
+	$(call handoff_run,netlist,flow/handoff_netlist.tcl)
+
+$(HANDOFF_VIEWS)/klamath_mtt_pins.csv: $(HANDOFF_DB) $(HANDOFF_ENV) flow/handoff_pins.tcl
+	$(call handoff_run,pins,flow/handoff_pins.tcl)
+
+$(HANDOFF_SPEF): $(HANDOFF_DB) $(HANDOFF_ENV) flow/handoff_spef.tcl
+	$(call handoff_run,spef,flow/handoff_spef.tcl)
+
+$(HANDOFF_VIEWS)/klamath_mtt_%.sdc: $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/handoff_load.tcl $(HANDOFF_SDCS)
+	$(call handoff_run,sdc_$*,flow/handoff_sdc.tcl,KMTT_MODE=$* KMTT_CORNERS='$(HANDOFF_CORNERS)')
+
+# One session a corner: with several corners loaded, every model gets the
+# slow corner's clock-to-output.
+$(HANDOFF_VIEWS)/klamath_mtt_%.lib: $(HANDOFF_SPEF) flow/handoff_liberty.tcl flow/handoff_load.tcl $(HANDOFF_SDCS)
+	$(call handoff_run,lib_$*,flow/handoff_liberty.tcl,KMTT_CORNERS=$*)
+
+# ----------------------------------------------------------------------------
+# Own check of the views
+# ----------------------------------------------------------------------------
+handoff-check:
+	KMTT_VIEWS=$(HANDOFF_VIEWS) KMTT_FILES='$(HANDOFF_FILES)' tclsh scripts/check_handoff.tcl
+
+# Each bad case links the good views and damages one of them.
+handoff_case = rm -rf $(HANDOFF_CASES)/$(1) && mkdir -p $(HANDOFF_CASES)/$(1) && \
+  for file in $(HANDOFF_FILES); do ln -s $(HANDOFF_VIEWS)/$$file $(HANDOFF_CASES)/$(1)/$$file; done && \
+  KMTT_VIEWS=$(HANDOFF_CASES)/$(1) tclsh tests/cases/flow/handoff_$(1).tcl && \
+  if KMTT_VIEWS=$(HANDOFF_CASES)/$(1) KMTT_FILES='$(HANDOFF_FILES)' tclsh scripts/check_handoff.tcl \
+      > $(HANDOFF_CASES)/$(1).log 2>&1; then \
+    echo "$(1): the check passed a bad input"; exit 1; \
+  else \
+    echo "$(1): failed as it should:"; grep -h -m 3 -E "fail|FAIL" $(HANDOFF_CASES)/$(1).log; \
+  fi
+
+handoff-check-fail:
+	@$(call handoff_case,spef_empty)
+	@$(call handoff_case,lef_pin_removed)
+	@$(call handoff_case,lef_pin_wrong_edge)
+	@$(call handoff_case,lib_ring_clk_data)
+
+handoff-clean:
+	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_BUILD)/db $(HANDOFF_LOGS) $(HANDOFF_CASES) \
+	  $(HANDOFF_BUILD)/orfs $(HANDOFF_BUILD)/scratch $(HANDOFF_ENV)

@@ -1,0 +1,22 @@
+# ============================================================================
+# handoff_load.tcl : corner libraries, database and parasitics
+# ============================================================================
+
+# Libraries of each corner in KMTT_CORNERS
+# The SRAM views are typical only and serve every corner.
+set kit_corners {ss WC tt TC ff BC}
+set corners     $::env(KMTT_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  set kit_corner [dict get $kit_corners $corner]
+  foreach file [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner $corner $file
+  }
+}
+
+read_db $::env(KMTT_ODB)
+
+# One extracted SPEF for every corner
+foreach corner $corners {
+  read_spef -corner $corner $::env(KMTT_SPEF)
+}

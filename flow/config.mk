@@ -49,6 +49,11 @@ export KMTT_UTILIZATION  = 52
 export KMTT_ASPECT       = 1.6
 export KMTT_CORE_MARGIN  = 2.16
 
+# Outline fixed at RTL freeze: the rule above gave 207.144 x 129.600 um on
+# the frozen netlist (5,516.0 um2 of cells, 51.9%). The rule is kept for a
+# netlist that changes after an ECO.
+export KMTT_CORE_SIZE    = 207.144 129.600
+
 # Bank clusters: south strip under the banks, channel C1 (tag compare and
 # ways 0 and 1), channel C2 (ways 2 and 3), keep-out around each macro, and
 # the west and east strips for the port stages.
@@ -79,13 +84,31 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(KMTT_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(KMTT_FLOW)/place_finish.tcl
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# BUFx12 and BUFx16f under a BUFx24 root, with wires estimated on M5 and
+# routed on M4 to M7. The macros get their own buffers on the register
+# tree and the scan chains are reordered by clock leaf after the build.
+# Timing is repaired in the hook once the constraints have been read
+# again with the built tree.
+export PRE_CTS_TCL            = $(KMTT_FLOW)/cts_setup.tcl
+export POST_CTS_TCL           = $(KMTT_FLOW)/cts_finish.tcl
+export KMTT_FLOW_SDC          = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER  = M4
+export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
 # Routing and reports
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(KMTT_FLOW)/route_setup.tcl
 export PRE_FINAL_REPORT_TCL = $(KMTT_FLOW)/layer_rc.tcl
 
 # ----------------------------------------------------------------------------
@@ -98,3 +121,4 @@ $(KMTT_RESULTS)/1_2_yosys.v:          $(SYNTH_SCRIPT) $(KMTT_CONSTRAINTS)
 $(KMTT_RESULTS)/2_1_floorplan.odb:    $(PRE_FLOORPLAN_TCL)
 $(KMTT_RESULTS)/3_3_place_gp.odb:     $(POST_GLOBAL_PLACE_TCL)
 $(KMTT_RESULTS)/3_5_place_dp.odb:     $(POST_DETAIL_PLACE_TCL)
+$(KMTT_RESULTS)/4_1_cts.odb:          $(PRE_CTS_TCL) $(POST_CTS_TCL) $(KMTT_FLOW)/cts_balance.tcl $(KMTT_FLOW)/scan_reorder.tcl

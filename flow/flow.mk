@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : implementation targets, synthesis through global placement
+# flow.mk : implementation targets, synthesis to GDS
 # ============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -29,7 +29,7 @@ OPENROAD_CHECK  = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 CONSTRAINT_RUN  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints
 MODE_SDCS       = constraints/klamath_mtt_func.sdc constraints/klamath_mtt_shift.sdc flow/klamath_mtt_flow.sdc
 
-.PHONY: synth floorplan place timing ci-flow early flow-checks flow-checks-fail flow-clean
+.PHONY: synth floorplan place cts route finish timing ci-flow early flow-checks flow-checks-fail flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -42,6 +42,15 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # Placed timing of both modes, slow and fast corners
 timing:

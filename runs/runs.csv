@@ -5,3 +5,4 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 04,2026-12-24,230ebf9,detailed placement,-21.0,-132.2,-9.7,0.87% tiles (congestion 1.039),,26853,47955,2026-12-24_04_mq_depth_16.rst
 05,2026-12-24,230ebf9,clock tree (stopped RSZ-0060),,,-404.5,,,26853,,2026-12-24_05_stock_clock_tree.rst
 06,2026-12-24,15cf92a,detailed placement (CI clean clone),30.0,0.0,-10.5,,,26846,47701,2026-12-24_06_ci_clean_clone.rst
+07,2026-12-25,245f1bc,clock tree trials (no repair),,,,,,26846,,2026-12-25_07_clock_tree_trials.rst

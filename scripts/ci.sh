@@ -33,8 +33,8 @@ verdict() {
 # Reference model and cases
 step cases make cases-check
 
-# Function: lock, design, bench, mutants
-step signoff_function bash -c 'signoff run signoff/klamath_mtt.toml --only lock,design,bench,mutants --out build/ci/function > build/ci/function.txt 2>&1; status=$?; cat build/ci/function.txt; [ $status -eq 0 ] && grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/function.txt'
+# Function: lock, design, bench, coverage, mutants
+step signoff_function bash -c 'signoff run signoff/klamath_mtt.toml --only lock,design,bench,coverage,mutants --out build/ci/function > build/ci/function.txt 2>&1; status=$?; cat build/ci/function.txt; [ $status -eq 0 ] && grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/function.txt'
 
 # Flow through global placement, own floorplan and scan checks
 step flow make ci-flow NUM_CORES=8

@@ -1,0 +1,258 @@
+# ============================================================================
+# cts_balance.tcl : macro clock buffers placed on the tree by arrival
+# ============================================================================
+
+# Each macro clock pin gets a buffer of its own, which is moved onto the
+# free-tree net whose arrival clocks the macro a set lead ahead of the
+# registers' median. A move stays within a short distance of the new net's
+# pins, shifts the arrival by at most about one buffer level and adds few
+# loads to any one net. The timing is read again after each pass.
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set ::kmtt_clock_reach     [expr {30.0 * $dbu}]
+set ::kmtt_clock_tolerance 15.0
+set ::kmtt_macro_lead      40.0
+set ::kmtt_loads_per_net   2
+set ::kmtt_move_window     60.0
+set ::kmtt_balance_passes  4
+
+proc clock_buffer_master {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc clock_gate_master {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[clock_gate_master $inst] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[clock_gate_master $inst] ? "GCLK" : "Y"}]]
+}
+
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    utl::error FLW 950 "$name has no clock arrival"
+  }
+  return $arrival
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_sink {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
+}
+
+# Clock sinks below an instance's output
+proc sinks_below {inst} {
+  set sinks {}
+  set nets  [list [[clock_output $inst] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_sink $iterm]} {
+        lappend sinks $iterm
+      } elseif {[clock_buffer_master $load] || [clock_gate_master $load]} {
+        set output [[clock_output $load] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Free tree of the core clock
+# Buffers reached from the clk port through buffers alone. The builder's
+# dummy loads have no output net and are left out.
+proc free_tree {} {
+  set buffers {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [clock_buffer_master $inst]} {
+        set output [[clock_output $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend buffers $inst
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+# Macro clock buffers
+# Each macro clock pin (0.025 pF) gets a BUFx12 of its own beside it, so
+# that its load does not slow a shared branch. The buffer starts on the
+# input net of the nearest leaf buffer and is balanced below.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaves {}
+foreach inst [free_tree] {
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_sink $iterm]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+
+set ::kmtt_macro_buffers {}
+foreach entry $::kmtt_macro_clocks {
+  set name   [lindex $entry 0]
+  set macro  [$block findInst $name]
+  set pin    [$macro findITerm clk]
+  set box    [$pin getBBox]
+  set x      [expr {[$box xMin] - 2 * $dbu}]
+  set y      [$box yMin]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_clkbuf"]
+  set net    [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set best {}
+  foreach leaf $leaves {
+    lassign [pin_centre [clock_input $leaf]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  [$buffer findITerm A] connect [[clock_input [lindex $best 1]] getNet]
+  lappend ::kmtt_macro_buffers $buffer
+}
+global_connect
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Target arrival
+# The median arrival of the registers on free leaf buffers, which the
+# builder balanced among themselves. It is read again in each pass, since
+# the moves load the upper levels of the tree.
+proc clock_target {} {
+  set arrivals {}
+  foreach leaf [free_tree] {
+    foreach iterm [[[clock_output $leaf] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend arrivals [pin_arrival $iterm]
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Balancing passes
+for {set pass 1} {$pass <= $::kmtt_balance_passes} {incr pass} {
+  set free   [free_tree]
+  set target [clock_target]
+  utl::info FLW 951 [format "pass %d: clock target %.1f ps at the slow corner, macros %.1f ps earlier" $pass $target $::kmtt_macro_lead]
+
+  set units $::kmtt_macro_buffers
+
+  # Anchors: input pins of free buffers that are not units
+  set anchors {}
+  foreach inst $free {
+    if {$inst ni $units} {
+      set input [clock_input $inst]
+      lappend anchors [list $input [pin_arrival $input] {*}[pin_centre $input]]
+    }
+  }
+
+  set added {}
+  set moves 0
+  foreach unit $units {
+    set input   [clock_input $unit]
+    set sinks   [sinks_below $unit]
+    if {![llength $sinks]} {
+      continue
+    }
+    set arrival [pin_arrival $input]
+    set below   [expr {[mean [lmap sink $sinks {pin_arrival $sink}]] - $arrival}]
+    set wanted  [expr {$target - $::kmtt_macro_lead}]
+    set error [expr {abs($arrival + $below - $wanted)}]
+    if {$error <= $::kmtt_clock_tolerance} {
+      continue
+    }
+    lassign [pin_centre $input] unit_x unit_y
+    set best {}
+    foreach anchor $anchors {
+      lassign $anchor pin anchor_arrival anchor_x anchor_y
+      set net [$pin getNet]
+      set distance [expr {abs($anchor_x - $unit_x) + abs($anchor_y - $unit_y)}]
+      if {$distance > $::kmtt_clock_reach || $net eq [$input getNet]} {
+        continue
+      }
+      if {abs($anchor_arrival - $arrival) > $::kmtt_move_window} {
+        continue
+      }
+      if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $::kmtt_loads_per_net} {
+        continue
+      }
+      set miss [expr {abs($anchor_arrival + $below - $wanted)}]
+      set cost [expr {$miss + 0.2 * $distance / $dbu}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $miss $net]
+      }
+    }
+    if {![llength $best] || [lindex $best 1] > $error - $::kmtt_clock_tolerance / 2} {
+      continue
+    }
+    set net [lindex $best 2]
+    $input disconnect
+    $input connect $net
+    dict incr added [$net getName]
+    incr moves
+  }
+
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  utl::info FLW 952 "clock balancing pass $pass: $moves moves"
+  if {$moves == 0} {
+    break
+  }
+}
+
+# Nets left without loads by the moves
+foreach inst [free_tree] {
+  set net [[clock_output $inst] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    utl::info FLW 953 "removing unloaded clock buffer [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+estimate_parasitics -placement

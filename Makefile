@@ -14,6 +14,7 @@ all: sim
 -include tb/bench.mk
 -include tb/scan.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include flow/clock.mk
 -include flow/handoff.mk
 -include model/model.mk
@@ -38,7 +39,7 @@ FINAL_ODB := build/flow/results/asap7/klamath_mtt/base/6_final.odb
 FULL_OUT  := $(BUILD)/signoff/full
 
 signoff-own:
-	$(MAKE) --no-print-directory clock-check CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FULL_OUT)/parasitics/slow.spef
+	$(MAKE) --no-print-directory clock-check CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(basename $(FINAL_ODB)).spef
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) --no-print-directory xreset SCAN_ODB=$(FINAL_ODB)
 

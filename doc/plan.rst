@@ -365,10 +365,10 @@ VSS     47.36, 112.16, 176.96        50.76, 115.56  6
 The points are set for the 211.464 x 133.920 um die and move with the
 outline.
 
-The power and IR checks were run on the placed database of this outline
-(``-D stage=3_place``). Neither gave a figure, because extraction finds
-no routed net before routing. The power and IR figures are open until
-the block is routed.
+On the routed block of run 08 the power was 59.0 mW at TT, of which the
+macros took 49.0 mW, and the static drop was 17.5% on VSS (123 mV at a
+bank 0 data macro) and 7.4% on VDD, both over the 3% limit. The grid and
+the macros' supply connection are reworked next.
 
 6. Size
 -------

@@ -10,108 +10,163 @@ answered from its fills while hits continue; a promoter grows runs into
 64 KB entries and a splitter cuts entries around invalidations. The block
 is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
-![Placement of run 06](runs/pictures/2026-12-24_06_placement.png)
+![Routing layers M2 to M7 of run 08](runs/pictures/2026-12-25_08_layout.png)
 
-The block is **not signed off**. It is placed on its floorplan; clock
-tree, routing and the whole sign-off run are open.
+The block is **not signed off**. It has been routed to GDS once (run 08)
+and the whole `signoff run` has been made on it in both modes: **SIGNOFF
+FAIL**, with 22 checks passed and rtl, ir, drc, slack, clocks and
+electrical failed. Every failing item stands in `signoff/pending` with its
+figure and cause.
+
+## RTL freeze
+
+The RTL is frozen at the RTL of commit `c507873` (unchanged since), with
+`MQ_DEPTH` = 16 and K = 19 scan chains (18 core chains of 315 or 316
+flops, one ring chain of 109). The outline that 52% starting utilization
+gives on the frozen scan netlist (5,516.0 um2 of cells and 8,426.9 um2 of
+macros) is fixed in `flow/config.mk`:
+
+| Item | Width | Height | Area |
+|---|---|---|---|
+| Die | 211.464 um | 133.920 um | 28,319 um2 |
+| Core | 207.144 um | 129.600 um | 26,846 um2 |
+
+Utilization on the floorplan database is 51.9%. Later fixes go to
+synthesis settings, the flow and the ECO stage, not to the RTL.
 
 ## Targets and results
 
 The table holds the requirements' targets against what was measured. The
-figures come from run 06 of `runs/`: the CI sequence on a clean clone of
-commit `15cf92a`, whose RTL and flow are those of this commit, and `make
-timing` on its placed database. Later commits added bench checks, the
-sign-off configuration's crossing and structure entries, and documents;
-the mutant figure comes from `signoff --only lock,design,bench,coverage,mutants`
-on commit `489a5ee`.
+implementation figures come from run 08 of `runs/`: the flow of this
+commit from synthesis to GDS, then `signoff run signoff/klamath_mtt.toml`
+(whole, both modes, `--record`) and the project's own checks on its final
+database. The bench figures come from the same sign-off run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | `signoff --only bench` |
+| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | signoff bench |
 | Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | bench run `test=workload` |
-| Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle with 6 rx misses out | bench run `test=dr03` |
-| Coverage | 90% lines and branches | pass (commit `489a5ee`; not in CI before RTL freeze) | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` |
-| Placed instances | about 48,000 | 47,701 at `MQ_DEPTH` 16, before tree and hold buffers | `scripts/count_cells.tcl` |
-| Outline | 1.6:1 at 52% | 207.144 x 129.600 um core, 51.89% on the floorplan | `scripts/check_floorplan.tcl` |
-| Setup at SS, placed, ideal clocks | within 5% of 1,111 ps | WNS +30.0 ps, TNS 0 ps; hold -10.5 ps before the tree | `make timing` |
-| Scan | chains of at most 500 | 18 core chains of 315 or 316, ring chain of 109 | `scripts/check_scan.tcl` |
-| SLVT share | at most 25% | 0% (no repair yet) | `scripts/count_cells.tcl` |
-| No 256x256 macro | none | none in netlist or placed layout | `scripts/check_macro_views.tcl` |
-| Early sign-off, both modes | pass | taps, constrained, exceptions, sdc pass (PARTIAL) | `make early` |
-| Crossings and structure, placed netlist | pass | 5 of 5 and 7 of 7 items (on run 04's database) | `signoff --only crossings,structure` |
-| Clock insertion and skew | 350 ps, 80 ps | open: no tree yet (run 05 stopped) | |
-| Setup and hold at SS and FF, routed | met | open | |
-| Static IR drop | 3% per rail | open | |
-| DRC, LVS, antennas | clean | open | |
+| Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | bench run `test=dr03` |
+| Bench on the synthesized and final netlists | pass | 18 of 18 runs | signoff gatesim |
+| Coverage | 90% lines and branches | pass | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 control | pass; one control survivor (below) | signoff mutants |
+| Equivalence, RTL to final netlist | proved | **fail**: synthesis re-encoded two state registers | signoff rtl |
+| Equivalence, synthesized to final netlist | proved | pass | signoff equiv |
+| Instances | about 48,000 | 47,701 placed before the tree; 50,750 routed without fill | `scripts/count_cells.tcl` |
+| Outline | 1.6:1 at 52% | frozen, 51.9% on the floorplan | `scripts/check_floorplan.tcl` |
+| Setup at SS, 1,111 ps | met | **-29.6 ps**, 47 endpoints; TT +165.5 ps, FF +220.8 ps | signoff slack |
+| Hold at FF and SS | met | **-5.6 ps** at FF (one endpoint); SS +13.6 ps | signoff slack |
+| Shift mode, 10 ns | met | setup +5,110 ps, hold as in func | signoff slack |
+| Clock insertion, every flop and macro pin | at most 350 ps | **410.4 ps** at SS, 331.6 ps TT, 289.5 ps FF | `make clock-check` |
+| Clock skew | within 80 ps | **159.2 ps** at SS, 142.7 ps TT, 136.1 ps FF | `make clock-check` |
+| Clock-pin slew at TT | at most 60 ps | **172.9 ps** at 168 of 5,784 pins | signoff clocks |
+| Port register skew | 5% of the period | **87.3 ps** at one register (SS) | signoff clocks |
+| Data slew | Liberty's 320 ps | **337 ps**, 9 pins | signoff electrical |
+| Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | `make scan-flush` |
+| Control outputs after reset | known | 9 of 9 known, four-state Icarus | `make xreset` |
+| SLVT share | at most 25% | 0.6% (306 of 50,750) | `scripts/count_cells.tcl` |
+| No 256x256 macro | none | none in netlist or layout | `scripts/check_macro_views.tcl` |
+| Signals on M1 to M7, power on M8 and M9 | met | met | signoff routing |
+| Routing | no violation | 0 router violations, no open or short | signoff routing |
+| DRC | no class beyond a stock block's | **133 markers** of M6.W.2 and V7.M7.EN.1 | signoff drc |
+| LVS | clean | pass | signoff lvs |
+| Static IR drop | 3% per rail | **VSS 17.5%, VDD 7.4%** | signoff ir |
+| Power at TT, workload activity | (figure) | 59.0 mW, of which macros 49.0 mW | signoff power |
+
+Figures over their limit are in bold. Timing through the SRAMs rests on
+their typical-only views and is an estimate. Power and IR drop use the
+macro powers of the requirements and 14 assumed bump points on M9
+(`signoff/klamath_mtt.toml`), so they are estimates too.
 
 ## What is closed and what is open
 
 Closed at this commit:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
-  (`doc/design_review.rst`) and Murphi models of the ordering rules
-  (`doc/model_check.rst`, `make model`).
-- RTL of every unit at full size, with `MQ_DEPTH` = 16, chosen from the
-  first placed count: 66,805 placed instances at 32 entries, 47,701 at 16.
-  The miss queue costs about 1,000 cells an entry against 375 planned.
-- The bench: nine runs, all passing, with coverage and mutants above
-  their bars.
-- Constraints for `func` and `shift`, synthesis, scan swap and stitch,
-  floorplan, pins, power grid and placement, with the project's own
-  checks, each shown failing on a bad case (`make flow-checks-fail`).
+  (`doc/design_review.rst`), Murphi models (`doc/model_check.rst`,
+  `make model`) and integration notes (`doc/integration.rst`).
+- RTL of every unit at full size, frozen.
+- The bench (nine runs) on RTL and on both netlists, with coverage and
+  mutants above their bars; CI runs coverage from the freeze on.
+- The flow from synthesis to GDS: constraints for `func` and `shift`,
+  scan swap, stitch and reorder by clock leaf, floorplan, pins, power
+  grid, placement, the planned clock tree (macro clock buffers placed by
+  arrival), timing repair with the constraints read again, routing with
+  signals on M2 to M7 and clocks on M4 to M7, fill and GDS.
+- Own checks, each shown failing on a bad case: floorplan, scan, supplies,
+  macro views, cell counts, constraints, clock insertion and skew, scan
+  flush, four-state reset, hand-off views.
+- Sign-off checks that pass: lock, design, bench, gatesim, coverage,
+  mutants, equiv, structure, crossings, placement, macros, grid, routing,
+  lvs, sdc, power, size and the rest listed in run 08.
 
-Open:
-- Clock tree. The stock tree of run 05 stopped on RSZ-0060 after 9,855
-  hold buffers, with -404.5 ps hold on scan inputs behind clock gates.
-  The planned tree is the next step.
-- Routing, GDS, the full sign-off run, power and IR drop.
-- One mutant survives: the clock-gate enable of the miss counter held
-  open. The counter then reloads its own value in the cycles where the
-  gate was closed, so no port changes, only power; the tool's proof did
-  not set it aside. The promoter's rules for a fill onto a page that a
-  valid way already covers are reached only by an upset that makes a
-  removed way valid again with good parity (bench run `test=ordering`).
-- Gate-level simulation and equivalence have not been run: they need the
-  final netlist. Crossings and structure passed on the placed database
-  only.
-- The shift-mode setup figure leaves out registers behind clock gates,
-  because OpenSTA passes no edge through an ICG whose SE is held at 1.
-- RTL is not frozen; the outline is computed on each run.
+Open (each in `signoff/pending`):
+- RTL equivalence: Yosys recodes the maintenance engine's `op_kind` and a
+  fill-input state, so 342 registers have no RTL partner. The next
+  synthesis runs without FSM recoding.
+- Clock tree after routing: one gated branch of bank 0 (`check_clk`)
+  crosses the tag macro and arrives 60 to 100 ps late, which gives the
+  insertion, skew, port-skew and hold misses; the miss-queue gated
+  branches have 173 ps clock slew at TT because the builder had no slew
+  target. The tree needs a 60 ps slew target and a balance on routed
+  parasitics.
+- Setup at SS (-29.6 ps) and data slew (nine pins): for the ECO stage on
+  the routed database (`make eco`, `flow/eco.tcl`), which is written but
+  has not yet given a sign-off result.
+- The 13 `scan_out` ports without an output buffer after the scan
+  reorder.
+- Power grid: 133 DRC markers at the via stacks under the M8 straps, and
+  static drop of 17.5% on VSS and 7.4% on VDD.
+- One mutant survives: the clock-gate enable of a counter held open. The
+  counter then reloads its own value in the cycles where the gate was
+  closed, so no port changes, only power.
+- Density: 10 of 785 placement bins over 60% (worst 64.9%), all in the
+  north strip (DR-07).
+- The hand-off views (`make handoff`) have been built on the placed
+  database only, not on the routed one.
+- Shift-mode timing in the flow leaves out registers behind clock gates,
+  because OpenSTA passes no edge through an ICG whose SE is held at 1;
+  the sign-off tool times them, and the own clock check holds SE at the
+  scan flops instead.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It checks the directed
-cases against the reference model, runs `signoff` on lock, design, bench
-and mutants, runs the flow through placement with the project's checks,
-and runs the early sign-off on the placed database.
+cases against the reference model, runs `signoff` on lock, design, bench,
+coverage and mutants, runs the flow through placement with the project's
+checks, and runs the early sign-off on the placed database.
 
 | Command | What it does |
 |---|---|
-| `make sim` | Builds the bench with Verilator and runs all nine runs (about 5 s) |
+| `make sim` | Builds the bench with Verilator and runs all nine runs |
 | `make cases` | Regenerates `tests/cases/*.hex` from `model/kmtt_model.py` |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | Murphi models of the ordering rules (installs `rumur`; outside CI) |
 | `make ci-flow` | Synthesis through placement and the project's flow checks |
-| `make timing` | Placed timing reports of both modes |
+| `make finish` | The flow to the final database and GDS (about two hours on 12 threads) |
+| `make eco` | The repair stage on the routed database, as the `eco` flow variant |
+| `make clock-check` | Clock insertion and skew at SS, TT and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`) |
+| `make scan-flush`, `make xreset` | Scan flush and four-state reset on a database's netlist (`SCAN_ODB`) |
+| `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty per corner and pin order |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff-bench` | `signoff run --only lock,design,bench` |
+| `make signoff` | The whole build, the sign-off command and the own checks on the final database |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the
-ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Python 3, and `rumur` from Debian for `make model`.
+ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3, and `rumur`
+from Debian for `make model`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `klamath_mtt` |
-| `tb/` | Bench `klamath_mtt_tb`, upset package, behavioural macro and clock-gate models |
+| `tb/` | Bench `klamath_mtt_tb`, scan flush and reset benches, macro and clock-gate models |
 | `model/` | Reference model of the cache, Murphi models |
-| `tests/cases/` | Directed cases and their generated expectations, bad inputs of the flow checks |
+| `tests/cases/` | Directed cases and their expectations, bad inputs of the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Flow settings and hook scripts |
-| `scripts/` | The project's own checks and the CI sequence |
-| `signoff/` | Sign-off configuration and the specification's limits |
-| `doc/` | Specification, plan, review and model check |
-| `runs/` | Run table, run records and pictures |
+| `flow/` | Flow settings, hook scripts, ECO stage and hand-off views |
+| `scripts/` | The project's own checks, pictures and the CI sequence |
+| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `doc/` | Specification, plan, review, model check and integration notes |
+| `runs/` | Run table, run records, sign-off figures and pictures |

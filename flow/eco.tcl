@@ -1,0 +1,128 @@
+# ============================================================================
+# eco.tcl : timing, slew and port-buffer repair on the routed block
+# ============================================================================
+
+# Reads the routed database of the base flow (copied as 6_0_base.odb with
+# its parasitics), repairs what sign-off found on it and routes only the
+# nets that changed. The result is written as 6_1_fill.odb of the eco
+# variant, from which the flow's final report and GDS steps run. The
+# placement SDC is read first, since the routed one already holds port
+# delays with reference pins, which OpenSTA cannot replace.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+set block [ord::get_db_block]
+
+# Constraints and parasitics of the routed block
+set ::clock_tree_built 1
+source $::env(KMTT_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
+}
+
+# Each net's pins and their places, to find the nets that the repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before [$net getName] [net_signature $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# Scan output buffers
+# A chain whose last flop drives its scan_out port directly gets a buffer
+# at the port, as every other output has.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net    [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set name   [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  set output [odb::dbNet_create $block "${name}_buffered"]
+  set box    [$bterm getBBox]
+  $buffer setLocation [expr {[$box xMin] - 500}] [expr {[$box yMin] + 1000}]
+  $buffer setPlacementStatus PLACED
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  utl::info FLW 970 "[$bterm getName]: output buffer added"
+}
+global_connect
+estimate_parasitics -placement
+
+# Slew, then setup and hold
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of the changed nets
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+utl::info FLW 971 "$changed nets changed and are routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

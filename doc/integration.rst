@@ -144,11 +144,11 @@ on the M9 pins. The netlist has no supply ports.
 5. Views built so far
 ---------------------
 
-The target has been run on the placed database only (``3_place.odb``,
-47,701 instances, before the clock tree), to develop the scripts. That run
-gave no GDS, a SPEF of placement estimates, and models whose clock paths
-have no tree (about 3 ns to the registers), so none of its views is for
-integration. The whole target took 5.5 to 6.1 minutes in three runs with
-four threads, and the largest session (``klamath_mtt_func.sdc``, three
-corners) used 2.1 GB.
-No view has been built from a routed database yet.
+The target has been run on the final database of run 08 (``6_final.odb``
+and its GDS), which is routed but not signed off: its open items are
+listed in the README and in ``signoff/pending``. The ten views took about
+8 minutes with four threads, and ``make handoff-check`` passed on them
+(664 signal pins in the abstract, the netlist and the pin order). They
+carry that run's clock tree, whose insertion delay at SS (410 ps at the
+latest register) is over the 350 ps target, so a top balanced to them
+must be balanced again when the block is closed.

@@ -72,7 +72,7 @@ $(HANDOFF_DB): FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(HANDOFF_ODB) $@ || { echo "handoff: database $(HANDOFF_ODB)"; rm -rf $(HANDOFF_VIEWS); cp $(HANDOFF_ODB) $@; }
 
-$(HANDOFF_VIEWS)/klamath_mtt.gds: FORCE
+$(HANDOFF_VIEWS)/klamath_mtt.gds: $(HANDOFF_DB) FORCE
 	@test -f $(HANDOFF_GDS) || { echo "handoff: the routed database has no GDS $(HANDOFF_GDS)"; exit 1; }
 	@mkdir -p $(@D)
 	@cmp -s $(HANDOFF_GDS) $@ || { echo "handoff: gds"; cp $(HANDOFF_GDS) $@; }

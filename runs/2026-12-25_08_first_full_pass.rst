@@ -138,5 +138,7 @@ builder sized with no clock slew target.
 * The remaining setup, hold, slew and port-buffer items by the ECO stage
   on the routed database.
 
-Not run: the hand-off views on this database, ``make ci`` on a clean
-clone of this commit.
+After the run, ``make handoff`` built the ten hand-off views from this
+final database in about 8 minutes, and ``make handoff-check`` passed.
+``.ci/run`` on a clean clone of commit 79ddd81 (empty HOME, CI=true)
+ended "ci: 4 passed, 0 failed" in 29 minutes.

@@ -92,6 +92,9 @@ Closed at this commit:
   grid, placement, the planned clock tree (macro clock buffers placed by
   arrival), timing repair with the constraints read again, routing with
   signals on M2 to M7 and clocks on M4 to M7, fill and GDS.
+- Hand-off views (`make handoff`) of run 08's final database: GDS, LEF,
+  netlist, SPEF, SDC per mode, Liberty at SS, TT and FF, pin order;
+  `make handoff-check` passes. They carry the open items below.
 - Own checks, each shown failing on a bad case: floorplan, scan, supplies,
   macro views, cell counts, constraints, clock insertion and skew, scan
   flush, four-state reset, hand-off views.
@@ -121,8 +124,6 @@ Open (each in `signoff/pending`):
   closed, so no port changes, only power.
 - Density: 10 of 785 placement bins over 60% (worst 64.9%), all in the
   north strip (DR-07).
-- The hand-off views (`make handoff`) have been built on the placed
-  database only, not on the routed one.
 - Shift-mode timing in the flow leaves out registers behind clock gates,
   because OpenSTA passes no edge through an ICG whose SE is held at 1;
   the sign-off tool times them, and the own clock check holds SE at the

@@ -8,7 +8,7 @@ Run 08: first full pass and the whole sign-off run
 
 The RTL of 245f1bc (``MQ_DEPTH`` = 16, K = 19) went from synthesis to
 GDS with ``make finish`` on 12 threads, with the flow of commit ad00a71
-and the clock layers of this record's commit (M4 to M7). Then
+(clock nets routed on M4 to M7). Then
 ``signoff run signoff/klamath_mtt.toml -j 12 --record`` ran on the
 final database and GDS, in both modes, and the own checks ran on the
 same database.

@@ -113,8 +113,9 @@ Open (each in `signoff/pending`):
   target. The tree needs a 60 ps slew target and a balance on routed
   parasitics.
 - Setup at SS (-29.6 ps) and data slew (nine pins): for the ECO stage on
-  the routed database (`make eco`, `flow/eco.tcl`), which is written but
-  has not yet given a sign-off result.
+  the routed database (`make eco`, `flow/eco.tcl`). Its first run (run 09)
+  was stopped with 538 routing violations after three iterations; it must
+  read the sign-off parasitics and pad the cells before legalization.
 - The 13 `scan_out` ports without an output buffer after the scan
   reorder.
 - Power grid: 133 DRC markers at the via stacks under the M8 straps, and

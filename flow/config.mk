@@ -39,7 +39,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_SCRIPT           = $(KMTT_FLOW)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+# No FSM recoding: the state registers keep the RTL's encoding, so that
+# every register of the netlist has an RTL partner in the equivalence check.
+export SYNTH_ARGS             = -noabc -nofsm
 
 # ----------------------------------------------------------------------------
 # Floorplan

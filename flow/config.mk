@@ -59,11 +59,11 @@ export KMTT_CORE_SIZE    = 207.144 129.600
 # Bank clusters: south strip under the banks, channel C1 (tag compare and
 # ways 0 and 1), channel C2 (ways 2 and 3), keep-out around each macro, and
 # the west and east strips for the port stages.
-export KMTT_SOUTH_STRIP  = 12.0
-export KMTT_C1_WIDTH     = 16.0
+export KMTT_SOUTH_STRIP  = 5.4
+export KMTT_C1_WIDTH     = 17.0
 export KMTT_C2_WIDTH     = 10.0
 export KMTT_MACRO_HALO   = 1.0
-export KMTT_EDGE_STRIP   = 14.0
+export KMTT_EDGE_STRIP   = 10.0
 
 export PRE_FLOORPLAN_TCL   = $(KMTT_FLOW)/floorplan_setup.tcl
 export FOOTPRINT_TCL       = $(KMTT_FLOW)/pins.tcl
@@ -87,6 +87,11 @@ export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(KMTT_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(KMTT_FLOW)/place_finish.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# Routed wires raised slews by up to 5% over the placed estimate in run 08,
+# so repair aims 15% under each limit.
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 15
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -121,6 +126,6 @@ KMTT_CONSTRAINTS = $(wildcard $(KMTT_ROOT)/constraints/*.sdc) $(SDC_FILE)
 
 $(KMTT_RESULTS)/1_2_yosys.v:          $(SYNTH_SCRIPT) $(KMTT_CONSTRAINTS)
 $(KMTT_RESULTS)/2_1_floorplan.odb:    $(PRE_FLOORPLAN_TCL)
-$(KMTT_RESULTS)/3_3_place_gp.odb:     $(POST_GLOBAL_PLACE_TCL)
+$(KMTT_RESULTS)/3_3_place_gp.odb:     $(POST_GLOBAL_PLACE_TCL) $(KMTT_FLOW)/scan_enable_tree.tcl
 $(KMTT_RESULTS)/3_5_place_dp.odb:     $(POST_DETAIL_PLACE_TCL)
 $(KMTT_RESULTS)/4_1_cts.odb:          $(PRE_CTS_TCL) $(POST_CTS_TCL) $(KMTT_FLOW)/cts_balance.tcl $(KMTT_FLOW)/scan_reorder.tcl

@@ -60,6 +60,8 @@ proc output_net {inst_name} {
   return $net
 }
 
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
 dict for {chain flops} $chains {
   if {![llength $flops]} {
     utl::error FLW 932 "scan chain $chain has no flops"
@@ -82,9 +84,30 @@ dict for {chain flops} $chains {
     set previous [output_net $flop]
   }
 
-  # The RTL ties scan_out low: the tie cell gives way to the chain's end.
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
+  # The RTL ties scan_out low, and port buffering ran before the chains
+  # existed, so the port buffer sits between the tie cell and the port. It
+  # stays as the chain's output buffer and its input moves to the chain's
+  # end. A port without a buffer gets one.
+  set port_net [$scan_out getNet]
+  set driver   [$port_net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] \
+      && [llength [$port_net getITerms]] == 1} {
+    set buffer_input [[$driver getInst] findITerm A]
+    set tie_net      [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } else {
+    set tie_net $port_net
+    $scan_out disconnect
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_${chain}_buffer"]
+    set output [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+    set box    [$scan_out getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + 2 * [$port_buffer_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    $scan_out connect $output
+  }
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     foreach iterm [$tie_net getITerms] {
       set inst [$iterm getInst]
@@ -96,6 +119,8 @@ dict for {chain flops} $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $previous
   utl::info FLW 934 "scan chain $chain: [llength $flops] flops, [lindex $flops 0] to [lindex $flops end]"
 }
+
+# Scan enable tree
+source $::env(KMTT_FLOW)/scan_enable_tree.tcl

@@ -312,20 +312,44 @@ netlist's cell area plus 8,427 um2 of macros over the core area.
 ~~~~~~~~~~
 
 Bank 0 is in the west half and bank 1 in the east half, mirrored about the
-vertical centre line, each 84 um tall and placed low, over a south strip of
-about 12 um. Each bank has a stack of two data macros (ways 0 and 1, pins
-facing east), channel C1, the tag macro (pins west), channel C2 and a stack
-of two data macros (ways 2 and 3, pins west). C1 holds the tag compare of
-all ways and the select of ways 0 and 1.
+vertical centre line, each 84 um tall and placed low, over the south strip.
+Each bank has a stack of two data macros (ways 0 and 1, pins facing east),
+channel C1, the tag macro (pins west), channel C2 and a stack of two data
+macros (ways 2 and 3, pins west). C1 holds the tag compare of all ways and
+the select of ways 0 and 1.
 
 5.3 Logic and pins
 ~~~~~~~~~~~~~~~~~~
 
 The receive port stages are on the west edge and the transmit port stages
-on the east edge. The miss queue, invalidation queue, fill input and the
-two maintenance engines are in the north strip. The ring node, registers
-and clock entry are in the south strip. Local density stays under 60% at
-placement.
+on the east edge. The miss queue, invalidation queue and fill input are in
+the north strip. The maintenance engines sit in their bank's channels. The
+ring node, registers and clock entry are in the south strip. Local density
+stays under 60% at placement.
+
+The strips and channels have the following widths in the frozen core of
+207.144 x 129.600 um.
+
+==============  ========  ===========================================================
+Region          Size      Contents
+==============  ========  ===========================================================
+South strip     5.4 um    ring node, registers, clock entry, scan ports
+West strip      10.0 um   receive port stages
+East strip      10.0 um   transmit port stages
+C1              17.0 um   tag compare, select of ways 0 and 1, maintenance engine
+C2              10.0 um   select of ways 2 and 3, maintenance engine
+Middle gap      32.8 um   bank result registers, overflow of the north strip
+North strip     40.2 um   miss queue, invalidation queue, fill input
+==============  ========  ===========================================================
+
+The first full run (run 08) had a 12 um south strip and 14 um edge
+strips. The north strip was then 33.6 um tall and held about 2,430 um2 of
+cells after global placement, 14,700 of the miss queue's 16,700 cells
+among them. It carried all the routing congestion and the worst setup
+path, while the south strip and the edge strips beside the banks held
+cells on 11% and 19% of their area. The banks therefore moved 6.6 um lower and 4 um further out, which
+made the north strip 20% taller and the middle gap 6 um wider, and C1 took
+1 um of the gain for its maintenance engine.
 
 5.4 Power
 ~~~~~~~~~

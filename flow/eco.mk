@@ -3,17 +3,22 @@
 # ============================================================================
 
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/klamath_mtt/eco
+ECO_SIGNOFF := $(BUILD)/signoff/eco_base
 ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
 
 .PHONY: eco
 
-# The base flow's routed database, parasitics and placement SDC are copied
-# into the eco variant, repaired by flow/eco.tcl, then given the flow's
-# final report and GDS.
+# The base flow's routed database and placement SDC are copied into the
+# eco variant with sign-off's parasitics of that database (its slack run
+# fails on the misses that the ECO is for, so only its SPEF is judged),
+# repaired by flow/eco.tcl, then given the flow's final report and GDS.
 eco: finish
 	mkdir -p $(ECO_RESULTS)
+	-signoff run $(CONFIG) --only slack --out $(ECO_SIGNOFF)
+	test -s $(ECO_SIGNOFF)/parasitics/SS.spef && test -s $(ECO_SIGNOFF)/parasitics/FF.spef
+	cp $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_RESULTS)/6_0_base_slow.spef
+	cp $(ECO_SIGNOFF)/parasitics/FF.spef $(ECO_RESULTS)/6_0_base_fast.spef
 	cp $(FLOW_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_base.odb
-	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_base.spef
 	cp $(FLOW_RESULTS)/3_place.sdc  $(ECO_RESULTS)/6_0_base.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v  $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

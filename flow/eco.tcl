@@ -13,12 +13,17 @@ load_design 6_0_base.odb 6_0_base.sdc
 set block [ord::get_db_block]
 
 # Constraints and parasitics of the routed block
+# The parasitics are sign-off's own extraction of the base database, one
+# file a corner, so that the repair sees the endpoints that sign-off sees.
 set ::clock_tree_built 1
 source $::env(KMTT_FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base_$corner.spef
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # Each net's pins and their places, to find the nets that the repair touches
 proc net_signature {net} {
@@ -84,14 +89,25 @@ repair_timing -setup -setup_margin 5 -max_buffer_percent 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # Only new and resized cells move in legalization
+# Each keeps one free site on either side, so that the router reaches
+# its pins without touching the routed neighbours' wires.
 set locked {}
+set moved  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    lappend moved $name
   }
+}
+utl::info FLW 972 "[llength $moved] new or resized cells to legalize"
+if {[llength $moved]} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

@@ -75,12 +75,40 @@ proc buffer_groups {groups master prefix source_net} {
 }
 
 # Loads of the scan enable
-set loads {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads [list $iterm {*}[pin_centre $iterm]]
+# Timing-driven placement has already buffered the net. Its buffers are
+# taken out and their loads collected, down to the flops and clock gates.
+set loads    {}
+set removed  {}
+set pending  [list $root_net]
+while {[llength $pending]} {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+      lappend removed $inst
+    } else {
+      lappend loads [list $iterm {*}[pin_centre $iterm]]
+    }
   }
 }
+foreach item $loads {
+  set iterm [lindex $item 0]
+  $iterm disconnect
+  $iterm connect $root_net
+}
+foreach inst $removed {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && $output ne $root_net} {
+    odb::dbNet_destroy $output
+  }
+}
+utl::info FLW 942 "scan_en: [llength $removed] placement buffers taken out"
 if {[llength $loads] < $leaf_loads} {
   utl::error FLW 940 "scan_en has [llength $loads] loads; the scan swap and stitch must run first"
 }

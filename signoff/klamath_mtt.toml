@@ -91,19 +91,20 @@ to_ns    = "workload_end_ns"
 # Supply bumps
 # The NIC top's bump map is not fixed yet. The sources take a 45.8 um
 # bump array over the block, every bump on supply and VDD and VSS in a
-# checkerboard, so each net has a bump every 64.8 um in x and y (three
-# strap pitches) and the VSS lattice sits 32.4 um off the VDD one in both
-# directions. A top that lands its bumps or Pad-layer mesh more sparsely
-# sees more drop than this run. Each bump lands on the centre line of the
-# nearest M9 strap of its net (straps 1.6 um wide at a 21.6 um pitch).
-# The points fit the 211.464 x 133.920 um die and move with the outline.
-#   VDD straps at x = 6.56 + 21.6 k, bumps on k = 0, 3, 6, 9, y = 18.36, 83.16
-#   VSS straps at x = 4.16 + 21.6 k, bumps on k = 2, 5, 8,    y = 50.76, 115.56
+# checkerboard, so each net has a bump every 64.8 um in x and y and the
+# VSS lattice sits 32.4 um off the VDD one in both directions. Each bump
+# is one feed point of 1.8 x 1.8 um on the centre line of the nearest M9
+# strap of its net, so no spreading under a bump pad is counted. A top
+# that lands its bumps more sparsely sees more drop than this run. The
+# points fit the 211.464 x 133.920 um die and move with the outline.
+#   bumps   VDD x = 6.56 + 64.8 k (k = 0..3), y = 18.36, 83.16
+#           VSS x = 47.36 + 64.8 k (k = 0..2), y = 50.76, 115.56
+#   straps  VDD x = 5.36 + 5.6 j, VSS x = 2.56 + 5.6 j (1.8 um wide)
 sources.VDD = [
-  ["M9",   6.56,  18.36], ["M9",  71.36,  18.36], ["M9", 136.16,  18.36], ["M9", 200.96,  18.36],
-  ["M9",   6.56,  83.16], ["M9",  71.36,  83.16], ["M9", 136.16,  83.16], ["M9", 200.96,  83.16],
+  ["M9",   5.36,  18.36], ["M9",  72.56,  18.36], ["M9", 134.16,  18.36], ["M9", 201.36,  18.36],
+  ["M9",   5.36,  83.16], ["M9",  72.56,  83.16], ["M9", 134.16,  83.16], ["M9", 201.36,  83.16],
 ]
 sources.VSS = [
-  ["M9",  47.36,  50.76], ["M9", 112.16,  50.76], ["M9", 176.96,  50.76],
-  ["M9",  47.36, 115.56], ["M9", 112.16, 115.56], ["M9", 176.96, 115.56],
+  ["M9",  47.36,  50.76], ["M9", 114.56,  50.76], ["M9", 176.16,  50.76],
+  ["M9",  47.36, 115.56], ["M9", 114.56, 115.56], ["M9", 176.16, 115.56],
 ]

@@ -135,13 +135,55 @@ and the ring ports to its east. Scan chain ``i`` has its input and output togeth
 the ``i``-th of 18 columns from the west, and the ring chain (index 18) is
 east of the ring ports.
 
-``VDD`` and ``VSS`` are pins on M9: straps 1.6 um wide running north to
-south over the core, alternating, each net at a pitch of 21.6 um. The
+``VDD`` and ``VSS`` are pins on M9: straps 1.8 um wide running north to
+south over the core, alternating every 2.8 um, each net at a pitch of
+5.6 um (VDD at x = 5.36 + 5.6j um, VSS at x = 2.56 + 5.6j um). The
 abstract blocks every layer that the block uses (M1 to M9) over the whole
 outline, so the top routes nothing across the block and joins the supplies
 on the M9 pins. The netlist has no supply ports.
 
-5. Views built so far
+5. Supply
+---------
+
+The block draws 59.0 mW at TT (0.70 V) in the workload of run 08, of
+which the ten SRAM macros take 49.0 mW, so each rail carries 84 mA. The
+specification allows 3% of static drop, 21 mV a rail, and the drops of the
+top and of the block add.
+
+The block is signed off with the feed model of section 5.5.1 of
+``plan.rst``, which is the ``[power]`` sources of
+``signoff/klamath_mtt.toml``. The model is a checkerboard of supply bumps
+at 45.8 um over the block, which gives each net a bump every 64.8 um in x
+and y, and each bump feeds one 1.8 x 1.8 um point on the nearest M9 strap
+of its net. Sign-off's ``ir`` on run 08's routed database with the grid of
+``flow/pdn.tcl`` gives the following drops.
+
+=======================================  ===============  ===============
+Feed                                     VSS              VDD
+=======================================  ===============  ===============
+Bump model (``[power]`` sources)         1.88% (13.2 mV)  1.34% (9.4 mV)
+Every M9 pin along its length (default)  0.47% (3.3 mV)   0.43% (3.0 mV)
+=======================================  ===============  ===============
+
+The block is handed over with the bump model. The default feed needs every
+M9 strap held at the supply along its length, which no bump array does, and
+it leaves out the spreading of each bump's current in M8 and M9, which is
+most of the drop. The bump model counts no spreading under a bump pad, so
+a real pad lowers the drop.
+
+The top must therefore provide the following.
+
+- Bumps of each net over the block at least as dense as the model: one
+  within 32.4 um in x and y of every point of the core, VDD and VSS
+  alternating.
+- Each bump joined through its pad and V9 to at least the M9 strap of its
+  net nearest its centre.
+- At most 5 mV (0.7%) of drop from the supply at the bumps to the block's
+  M9 pins, at 84 mA a rail, so that the two levels stay within 3%.
+- A top whose bump map is sparser, or offset from the model's, gives its
+  bump points to the block so that ``ir`` is run again with them.
+
+6. Views built so far
 ---------------------
 
 The target has been run on the final database of run 08 (``6_final.odb``
@@ -151,4 +193,6 @@ listed in the README and in ``signoff/pending``. The ten views took about
 (664 signal pins in the abstract, the netlist and the pin order). They
 carry that run's clock tree, whose insertion delay at SS (410 ps at the
 latest register) is over the 350 ps target, so a top balanced to them
-must be balanced again when the block is closed.
+must be balanced again when the block is closed. They also carry run 08's grid, whose
+M9 pins are 1.6 um straps at 21.6 um, so the supply pins of section 4
+appear in the views from the next full run.

@@ -330,9 +330,9 @@ placement.
 5.4 Power
 ~~~~~~~~~
 
-M1 and M2 rails, M5 and M6 straps with a macro grid over the macros' M4
-pins, and M8 and M9 straps over the whole block with block pins on M9.
-Signals use M1 to M7.
+M1 and M2 rails, M5, M6 and M7 straps with a macro grid over the macros'
+M4 pins, and a dense M8 and M9 mesh over the whole block with block pins on
+M9. Signals use M1 to M7. Section 5.5 derives the grid.
 
 5.5 Power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -346,29 +346,222 @@ prints its ends as ``FIGURE workload_start_ns`` (7,305.8 ns) and
 out. Each data macro adds 2.0 mW and each tag macro 3.5 mW, the
 specification's figures at full activity.
 
-Static IR drop is limited to 3% of the supply on each rail. The block is
-fed at the NIC top's supply bumps, not along the whole length of its M9
-pins, which would hide the drop in the M8 and M9 mesh. The top's bump map
-is not fixed, so a checkerboard array at 45.8 um pitch with every bump on
-supply is assumed. Each net then has a bump every 64.8 um (three strap
-pitches) in both directions, and each bump lands on the nearest M9 strap
-of its net. The following table gives the feed points in die coordinates.
-A top that feeds the straps more sparsely than this sees more drop.
+On the routed block of run 08 the power was 59.0 mW at TT, of which the
+macros took 49.0 mW: 4.6 mW for each data macro and 6.1 mW for each tag
+macro. Sign-off analyses the drop at the TT supply of 0.70 V, so the limit
+of 3% is 21 mV on each rail. Each rail carries 59.0 mW / 0.70 V = 84 mA.
+
+5.5.1 Feed model
+^^^^^^^^^^^^^^^^
+
+The block is fed at the NIC top's supply bumps, not along the whole length
+of its M9 pins, which would hide the drop in the M8 and M9 mesh. The top's
+bump map is not fixed, so a checkerboard array at 45.8 um pitch with every
+bump on supply is assumed. Each net then has a bump every 64.8 um in both
+directions. Each bump is taken as one feed point of 1.8 x 1.8 um on the
+centre line of the nearest M9 strap of its net, so no spreading under a
+bump pad is counted. Each VSS bump then carries 14.0 mA and each VDD bump
+10.5 mA. The following table gives the feed points in die coordinates.
 
 ======  ===========================  =============  ======
 Net     x (um)                       y (um)         Points
 ======  ===========================  =============  ======
-VDD     6.56, 71.36, 136.16, 200.96  18.36, 83.16   8
-VSS     47.36, 112.16, 176.96        50.76, 115.56  6
+VDD     5.36, 72.56, 134.16, 201.36  18.36, 83.16   8
+VSS     47.36, 114.56, 176.16        50.76, 115.56  6
 ======  ===========================  =============  ======
 
-The points are set for the 211.464 x 133.920 um die and move with the
-outline.
+The bumps lie at x = 6.56 + 64.8k (VDD) and 47.36 + 64.8k (VSS). The
+points are set for the 211.464 x 133.920 um die and move with the outline
+and with the M9 straps. Section 5 of ``integration.rst`` states what the
+top must provide.
 
-On the routed block of run 08 the power was 59.0 mW at TT, of which the
-macros took 49.0 mW, and the static drop was 17.5% on VSS (123 mV at a
-bank 0 data macro) and 7.4% on VDD, both over the 3% limit. The grid and
-the macros' supply connection are reworked next.
+5.5.2 Drop of run 08
+^^^^^^^^^^^^^^^^^^^^
+
+Run 08's grid had 1.6 um straps on M8 and M9 at 21.6 um for each net, and
+M8 landed on the M5 straps through via stacks that passed M6 and M7. Its
+drop was 17.5% on VSS (123 mV at a bank 0 data macro) and 7.4% on VDD. To
+find where the drop accrued, run 08's database was analysed again with the
+kit's resistances and that run's instance power, each group of layers in
+turn set to negligible resistance. The following table gives the worst
+VSS drop of each case. This analysis read 116 mV where sign-off read
+123 mV, and serves to rank the layers.
+
+=============================================  ===============
+Layers without resistance                      Worst VSS drop
+=============================================  ===============
+none                                           116 mV
+M1 to M4 and V1 to V4                          106 mV
+M5                                             94 mV
+V5 to V7, M6 and M7 (the via stacks)           96 mV
+M8                                             102 mV
+M9                                             18 mV
+M8, V8 and M9                                  12 mV
+every layer above M4                           2.4 mV
+=============================================  ===============
+
+About 100 mV of the drop was in the M8 and M9 mesh. A mesh of straps of
+width w at pitch p per net has a sheet resistance of 0.401 ohm/sq x p / w
+for each net, 5.4 ohm/sq in run 08. The current of a bump spreads into it
+radially, which costs about R x I / (2 pi) x ln(a / r), with a = 32 um
+(half a bump pitch) and r = 0.9 um (half a strap width). For a VSS bump of
+run 08 (14.0 mA) this gives 43 mV, under half of what was seen, since at a
+21.6 um pitch the current runs in few straps near the bump. The cells and
+macros below M5 took 2.4 mV.
+
+5.5.3 Budget
+^^^^^^^^^^^^
+
+The following table shares the 21 mV of each rail between the layers. A
+reserve of 5 mV is left for the top's connection between its bumps and the
+block's M9 pins, since the drops of the two levels add.
+
+==================================================  ==========  ==========
+Part of the path                                    Budget      Share
+==================================================  ==========  ==========
+M9 straps, from the bump                            10 mV       1.4%
+V8 and M8                                           2 mV        0.3%
+V5 to V7, M6 and M7                                 1 mV        0.1%
+M5, macro grid, macro rails, V1 to V4, M1 and M2    3 mV        0.4%
+Block, bump to cell or macro pin                    16 mV       2.3%
+Reserve for the top                                 5 mV        0.7%
+Total                                               21 mV       3.0%
+==================================================  ==========  ==========
+
+M8 and M9 carry no signals, so the mesh can take a third of each layer
+for each net. Straps of 1.8 um at 5.6 um for each net give 1.25 ohm/sq,
+and the spreading term gives 10 mV for a VSS bump and 7.5 mV for a VDD
+bump. 1.8 um stays under the 2.0 um maximum width of M8 and M9 and under
+the 1.805 um above which the technology LEF asks for two cuts. The
+VDD and VSS straps alternate every 2.8 um, 1.0 um apart, the kit's
+spacing for wide M8 and M9.
+
+The vertical path uses one via array at each crossing of two full
+straps, so no via stack passes a layer. M8 lands on 0.544 um M7 straps,
+which land on the M6 straps, which land on the M5 straps. The following
+table gives the arrays and their resistance at the kit's cut resistance.
+
+=========  ====================  =======  ============  ==============
+Via        Crossing              Cuts     Cut pitch     Resistance
+=========  ====================  =======  ============  ==============
+V8         M8 1.8 x M9 1.8       16 x 16  0.114 um      0.025 ohm
+V7         M7 0.544 x M8 1.8     7 x 23   0.078 um      0.051 ohm
+V6         M6 0.288 x M7 0.544   4 x 7    0.078 um      0.29 ohm
+V5         M5 0.12 x M6 0.288    1 x 2    default       5.9 ohm
+V4         M4 rail x M5 0.12     1 x 2    default       5.9 ohm
+=========  ====================  =======  ============  ==============
+
+The cut pitches of 0.078 um and 0.114 um keep V6 and V7 45 nm apart and
+V8 57 nm apart, as the kit's deck wants. pdngen's own arrays are denser.
+
+Each SRAM has VDD and VSS rails on M4 across its full width of 16.72 um,
+0.096 um wide, alternating every 0.384 um: 56 rails of each net on a
+data macro and 110 or 111 on a tag macro. The macro grid puts M5 straps
+of 0.12 um at 2.7 um for each net over every macro, so each rail is
+crossed and joined six times along its length. On a data macro (6.6 mA)
+that is about 320 V4 arrays of each net (0.12 mV), and 42 V5 arrays to
+the M6 straps (0.9 mV). The M6 straps pass over the macros and meet the
+M7 straps there.
+
+5.5.4 Grid
+^^^^^^^^^^
+
+The following table gives the grid of ``flow/pdn.tcl``. Pitches are those
+of one net. The last column is the share of the layer's routing tracks
+that the grid takes, measured on the grid alone and counting each supply
+shape with the layer's minimum spacing on either side.
+
+=====  ==========  ========  ========  ================  ======
+Layer  Direction   Width     Pitch     Joined to         Tracks
+=====  ==========  ========  ========  ================  ======
+M1     rail        0.018 um  0.54 um   M2                --
+M2     rail        0.018 um  0.54 um   M5 (V2 to V4)     4.3%
+M5     vertical    0.12 um   5.4 um    M6                8.0%
+M5     over SRAM   0.12 um   2.7 um    M4 rails, M6      --
+M6     horizontal  0.288 um  5.4 um    M7                10.6%
+M7     vertical    0.544 um  10.8 um   M8                11.0%
+M8     horizontal  1.8 um    5.6 um    M9                --
+M9     vertical    1.8 um    5.6 um    block pins        --
+=====  ==========  ========  ========  ================  ======
+
+The M5 straps over the SRAMs replace the core's M5 straps there, so the
+M5 figure covers both.
+
+M3 and M4 lose 0.4% and 0.2% of their tracks to the V2 to V4 landings.
+Run 08's grid took 0.2% of M7, but its via stacks closed M6 with 1.6 um
+tall landings every 21.6 um, where the clock nets could not pass. Global
+routing of run 08's clock-tree database (``4_cts.odb``) on this grid, with
+the flow's layer settings, gave the following resources. Usage was 23.7%
+in total, with no overflow.
+
+=====  ======================  ======================  ==========
+Layer  Resource, run 08 grid   Resource, this grid     Usage now
+=====  ======================  ======================  ==========
+M5     583,829                 583,829                 16.7%
+M6     457,093                 462,538                 27.3%
+M7     518,597                 465,988                 2.1%
+=====  ======================  ======================  ==========
+
+
+5.5.5 Results
+^^^^^^^^^^^^^
+
+The grid was built by ``flow/pdn.tcl`` on run 08's routed database
+(``6_final.odb``) in place of that run's grid, and sign-off's ``power`` and
+``ir`` checks were run on it (59.0 mW, as in run 08). The following table
+gives the worst drop of each rail under both feed models.
+
+====================================  ==================  ==================
+Feed                                  VSS                 VDD
+====================================  ==================  ==================
+Bump points of section 5.5.1          1.88% (13.2 mV)     1.34% (9.4 mV)
+Every M9 pin along its length         0.47% (3.3 mV)      0.43% (3.0 mV)
+Run 08's grid, run 08's bump points   17.5% (123 mV)      7.4% (51.9 mV)
+====================================  ==================  ==================
+
+With the bump points the worst VSS point is at the bank 0 data macro
+``u_bank0/u_data2`` and the worst VDD point at a clock buffer between the
+two banks. The same analysis as in section 5.5.2, with the bump points,
+shares the worst drop between the layers as in the following table,
+against the budget of section 5.5.3.
+
+==================================================  ========  ========  ======
+Part of the path                                    VSS       VDD       Budget
+==================================================  ========  ========  ======
+M9 straps, from the bump                            8.4 mV    4.4 mV    10 mV
+V8 and M8                                           1.4 mV    1.4 mV    2 mV
+V5 to V7, M6 and M7                                 0.2 mV    0.3 mV    1 mV
+M5                                                  0.2 mV    0.2 mV    --
+Macro grid, macro rails, V1 to V4, M1 and M2        2.4 mV    2.2 mV    --
+Block                                               12.6 mV   8.4 mV    16 mV
+==================================================  ========  ========  ======
+
+The last two rows below the mesh together stay within their budget of
+3 mV. This analysis read 12.6 and 8.4 mV where sign-off read 13.2 and
+9.4 mV. The block is handed over with the bump model, for the reason
+given in section 5 of ``integration.rst``.
+
+The kit's KLayout deck was run on the grid alone (the macros and every
+supply shape from M4 to M9, streamed from the DEF) for run 08's grid and
+for this one. The following table gives the markers by rule, as the deck
+reports them once for each via master.
+
+==============  ==========  =========  ====================================
+Rule            Run 08      This grid  Class
+==============  ==========  =========  ====================================
+M6.W.2          324         0          M6 wider than 0.64 um, at the stacks
+M8.S.8          6           0          wide M8 spacing (stock)
+M9.S.8          10          0          wide M9 spacing (stock)
+V4.M5.AUX.2     2           2          via arrays under wide straps (stock)
+V5.M6.AUX.2     22          2          via arrays under wide straps (stock)
+V6.M7.AUX.2     0           28         via arrays under wide straps (stock)
+V7.M8.AUX.2     21          161        via arrays under wide straps (stock)
+==============  ==========  =========  ====================================
+
+Every marker left is in a class that stock blocks show too. V7.M7.EN.1,
+which sign-off found at the stacks in run 08's routed layout, appears on
+neither grid alone. The deck has not yet run on a routed layout with this
+grid.
 
 6. Size
 -------

@@ -536,15 +536,16 @@ Macro grid, macro rails, V1 to V4, M1 and M2        2.4 mV    2.2 mV    --
 Block                                               12.6 mV   8.4 mV    16 mV
 ==================================================  ========  ========  ======
 
-The last two rows below the mesh together stay within their budget of
-3 mV. This analysis read 12.6 and 8.4 mV where sign-off read 13.2 and
+The M5 row and the row below it share one budget of 3 mV and take 2.6 mV
+(VSS) and 2.4 mV (VDD). This analysis read 12.6 and 8.4 mV where sign-off read 13.2 and
 9.4 mV. The block is handed over with the bump model, for the reason
 given in section 5 of ``integration.rst``.
 
 The kit's KLayout deck was run on the grid alone (the macros and every
 supply shape from M4 to M9, streamed from the DEF) for run 08's grid and
 for this one. The following table gives the markers by rule, as the deck
-reports them once for each via master.
+reports them in its hierarchical mode, where a marker inside a via master
+counts once.
 
 ==============  ==========  =========  ====================================
 Rule            Run 08      This grid  Class

@@ -51,7 +51,6 @@
     "files": [
       "tb/kmtt_upset_pkg.sv",
       "tb/kmtt_tb_pkg.sv",
-      "tb/kmtt_gate_probe.sv",
       "tb/klamath_mtt_tb.sv"
     ],
     "inc": [],

@@ -6,42 +6,94 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# Cores by part
+# The function checks and the flow share no file, so they run side by side
+# on separate cores. Global placement and synthesis use few threads, so the
+# flow gets fewer cores than the mutant and coverage runs.
+FUNCTION_CPUS=${FUNCTION_CPUS:-0-7}
+FUNCTION_CORES=${FUNCTION_CORES:-8}
+FLOW_CPUS=${FLOW_CPUS:-8-13}
+FLOW_CORES=${FLOW_CORES:-6}
+GATE_CPUS=${GATE_CPUS:-14}
+GATE_CORES=${GATE_CORES:-1}
+
+PLACED_ODB=build/flow/results/asap7/klamath_mtt/base/3_place.odb
+
 passed=0
 failed=0
 failures=()
+times=()
 
-step() {
+# Runs one step into its own log and records its exit status and seconds
+run_step() {
   local name=$1
   shift
+  local start
+  start=$(date +%s)
+  echo "started $(date -u +%H:%M:%S)" > "build/ci/$name.log"
+  "$@" >> "build/ci/$name.log" 2>&1
+  local status=$?
+  local seconds=$(( $(date +%s) - start ))
+  echo "ended $(date -u +%H:%M:%S), $seconds s, exit $status" >> "build/ci/$name.log"
+  echo "$status $seconds" > "build/ci/$name.status"
+}
+
+# Prints one finished step; a step without a status did not run and fails
+report_step() {
+  local name=$1
+  local status=1
+  local seconds=0
   echo "=== $name"
-  if "$@" > "build/ci/$name.log" 2>&1; then
+  if [ -f "build/ci/$name.status" ]; then
+    read -r status seconds < "build/ci/$name.status"
+  fi
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "--- $name passed"
+    echo "--- $name passed, $seconds s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "--- $name FAILED"
+    echo "--- $name FAILED, $seconds s"
   fi
-  tail -n 25 "build/ci/$name.log"
+  times+=("$name $seconds s")
+  tail -n 25 "build/ci/$name.log" 2>/dev/null
 }
 
-verdict() {
-  local report=$1
-  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$report"
-}
+rm -f build/ci/*.status
+ci_start=$(date +%s)
 
 # Reference model and cases
-step cases make cases-check
+run_step cases make cases-check
+report_step cases
 
 # Function: lock, design, bench, coverage, mutants
-step signoff_function bash -c 'signoff run signoff/klamath_mtt.toml --only lock,design,bench,coverage,mutants --out build/ci/function > build/ci/function.txt 2>&1; status=$?; cat build/ci/function.txt; [ $status -eq 0 ] && grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/function.txt'
+(
+  run_step signoff_function taskset -c "$FUNCTION_CPUS" bash -c "signoff run signoff/klamath_mtt.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES --out build/ci/function > build/ci/function.txt 2>&1; status=\$?; cat build/ci/function.txt; [ \$status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' build/ci/function.txt"
+) &
+function_job=$!
 
-# Flow through global placement, own floorplan and scan checks
-step flow make ci-flow NUM_CORES=8
+# Flow through global placement with its own checks, then early sign-off
+# on the placed database
+(
+  run_step flow taskset -c "$FLOW_CPUS" make ci-flow NUM_CORES="$FLOW_CORES"
+  run_step signoff_early taskset -c "$FLOW_CPUS" bash -c "test -f $PLACED_ODB && signoff run signoff/klamath_mtt.toml --early $PLACED_ODB -j $FLOW_CORES --out build/flow/early"
+) &
+flow_job=$!
 
-# Early sign-off on the placed database
-step signoff_early make early
+# Clock gating with the probe build of the bench
+(
+  run_step clock_gates taskset -c "$GATE_CPUS" make clock-gates BENCH_JOBS="$GATE_CORES"
+) &
+gate_job=$!
 
+wait "$function_job" "$flow_job" "$gate_job"
+report_step signoff_function
+report_step flow
+report_step signoff_early
+report_step clock_gates
+
+echo "step times: $(IFS=,; echo "${times[*]}" | sed 's/,/, /g')"
+echo "ci time: $(( $(date +%s) - ci_start )) s"
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -50,6 +50,7 @@ database. The bench figures come from the same sign-off run.
 | Bench on the synthesized and final netlists | pass | 18 of 18 runs | signoff gatesim |
 | Coverage | 90% lines and branches | pass | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | pass; one control survivor (below) | signoff mutants |
+| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs | `make clock-gates` |
 | Equivalence, RTL to final netlist | proved | **fail**: synthesis re-encoded two state registers | signoff rtl |
 | Equivalence, synthesized to final netlist | proved | pass | signoff equiv |
 | Instances | about 48,000 | 47,701 placed before the tree; 50,750 routed without fill | `scripts/count_cells.tcl` |
@@ -120,9 +121,12 @@ Open (each in `signoff/pending`):
   reorder.
 - Power grid: 133 DRC markers at the via stacks under the M8 straps, and
   static drop of 17.5% on VSS and 7.4% on VDD.
-- One mutant survives: the clock-gate enable of a counter held open. The
-  counter then reloads its own value in the cycles where the gate was
-  closed, so no port changes, only power.
+- One mutant survives in the sign-off count: the clock-gate enable of the
+  miss counter held open. The counter then reloads its own value in the
+  cycles where the gate was closed, so no port changes, only power. The
+  own check `make clock-gates` catches it (every run fails), but the
+  sign-off bench may not bind a probe inside the design, so sign-off's
+  mutants check still counts it.
 - Density: 10 of 785 placement bins over 60% (worst 64.9%), all in the
   north strip (DR-07).
 - Shift-mode timing in the flow leaves out registers behind clock gates,
@@ -133,13 +137,17 @@ Open (each in `signoff/pending`):
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It checks the directed
-cases against the reference model, runs `signoff` on lock, design, bench,
-coverage and mutants, runs the flow through placement with the project's
-checks, and runs the early sign-off on the placed database.
+cases against the reference model, then runs three parts side by side on
+separate cores of a 15-core machine: `signoff` on lock, design, bench,
+coverage and mutants (8 cores); the flow through placement with the
+project's checks, then the early sign-off on the placed database (6
+cores); and the clock-gate check (1 core). Each step's log in `build/ci/`
+gives its time.
 
 | Command | What it does |
 |---|---|
 | `make sim` | Builds the bench with Verilator and runs all nine runs |
+| `make clock-gates` | The nine runs with a probe on every clock gate; fails on a gated clock edge in an idle window |
 | `make cases` | Regenerates `tests/cases/*.hex` from `model/kmtt_model.py` |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | Murphi models of the ordering rules (installs `rumur`; outside CI) |

@@ -148,6 +148,7 @@ gives its time.
 |---|---|
 | `make sim` | Builds the bench with Verilator and runs all nine runs |
 | `make clock-gates` | The nine runs with a probe on every clock gate; fails on a gated clock edge in an idle window |
+| `make clock-gates-fail` | The same on a copy of the RTL with the miss counter gate held open, which must fail |
 | `make cases` | Regenerates `tests/cases/*.hex` from `model/kmtt_model.py` |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | Murphi models of the ordering rules (installs `rumur`; outside CI) |

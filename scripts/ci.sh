@@ -9,11 +9,14 @@ mkdir -p build/ci
 # Cores by part
 # The function checks and the flow share no file, so they run side by side
 # on separate cores. Global placement and synthesis use few threads, so the
-# flow gets fewer cores than the mutant and coverage runs.
+# flow gets fewer cores than the mutant and coverage runs. The flow's own
+# checks and the early sign-off then share the flow's cores.
 FUNCTION_CPUS=${FUNCTION_CPUS:-0-7}
 FUNCTION_CORES=${FUNCTION_CORES:-8}
 FLOW_CPUS=${FLOW_CPUS:-8-13}
 FLOW_CORES=${FLOW_CORES:-6}
+CHECK_CORES=${CHECK_CORES:-2}
+EARLY_CORES=${EARLY_CORES:-4}
 GATE_CPUS=${GATE_CPUS:-14}
 GATE_CORES=${GATE_CORES:-1}
 
@@ -72,11 +75,13 @@ report_step cases
 ) &
 function_job=$!
 
-# Flow through global placement with its own checks, then early sign-off
-# on the placed database
+# Flow through global placement (the place half of make ci-flow), then
+# its own checks and the early sign-off, side by side on the placed database
 (
-  run_step flow taskset -c "$FLOW_CPUS" make ci-flow NUM_CORES="$FLOW_CORES"
-  run_step signoff_early taskset -c "$FLOW_CPUS" bash -c "test -f $PLACED_ODB && signoff run signoff/klamath_mtt.toml --early $PLACED_ODB -j $FLOW_CORES --out build/flow/early"
+  run_step flow taskset -c "$FLOW_CPUS" make place NUM_CORES="$FLOW_CORES"
+  run_step flow_checks taskset -c "$FLOW_CPUS" make flow-checks NUM_CORES="$CHECK_CORES" &
+  run_step signoff_early taskset -c "$FLOW_CPUS" bash -c "test -f $PLACED_ODB && signoff run signoff/klamath_mtt.toml --early $PLACED_ODB -j $EARLY_CORES --out build/flow/early" &
+  wait
 ) &
 flow_job=$!
 
@@ -89,6 +94,7 @@ gate_job=$!
 wait "$function_job" "$flow_job" "$gate_job"
 report_step signoff_function
 report_step flow
+report_step flow_checks
 report_step signoff_early
 report_step clock_gates
 

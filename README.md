@@ -139,10 +139,10 @@ Open (each in `signoff/pending`):
 The test command is `make ci` (run by `.ci/run`). It checks the directed
 cases against the reference model, then runs three parts side by side on
 separate cores of a 15-core machine: `signoff` on lock, design, bench,
-coverage and mutants (8 cores); the flow through placement with the
-project's checks, then the early sign-off on the placed database (6
-cores); and the clock-gate check (1 core). Each step's log in `build/ci/`
-gives its time.
+coverage and mutants (8 cores); the flow through placement, then the
+project's flow checks and the early sign-off side by side on the placed
+database (6 cores); and the clock-gate check (1 core). Each step's log in
+`build/ci/` gives its time. A clean clone took 16.7 minutes in run 10.
 
 | Command | What it does |
 |---|---|

@@ -8,7 +8,6 @@ CLOCK_REPORT    ?= $(FLOW_REPORTS)/$(basename $(notdir $(CLOCK_ODB)))_clock_tree
 CLOCK_SETTINGS  ?= $(FLOW_BUILD)/clock_settings.txt
 CLOCK_THREADS   ?= 4
 CLOCK_LIB_LISTS := WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS
-CLOCK_LAYER     := MIN_CLK_ROUTING_LAYER
 
 # One session per mode and corner, as many at a time as there are threads
 CLOCK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CLOCK_THREADS)
@@ -18,15 +17,13 @@ CLOCK_RUN      = $(shell cat $(CLOCK_SETTINGS)) FLOW_HOME=$(FLOW_HOME) KMTT_SPEF
 .PHONY: clock-check clock-check-fail
 
 # ----------------------------------------------------------------------------
-# Liberty lists of the three corners as the platform builds them, and the
-# lowest clock routing layer
+# Liberty lists of the three corners as the platform builds them
 # ----------------------------------------------------------------------------
 $(CLOCK_SETTINGS): flow/config.mk
 	mkdir -p $(dir $@)
-	set -o pipefail; $(ORFS) $(addprefix print-,$(CLOCK_LIB_LISTS) $(CLOCK_LAYER)) \
+	set -o pipefail; $(ORFS) $(addprefix print-,$(CLOCK_LIB_LISTS)) \
 	  | sed -n "s/^\([A-Z_]*\): *\(.*\)$$/\1='\2'/p" | tr '\n' ' ' > $@.tmp
 	for list in $(CLOCK_LIB_LISTS); do grep -q "$$list='/" $@.tmp || { echo "clock-check: no $$list"; exit 1; }; done
-	grep -q "$(CLOCK_LAYER)='M" $@.tmp || { echo "clock-check: no $(CLOCK_LAYER)"; exit 1; }
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
@@ -34,7 +31,7 @@ $(CLOCK_SETTINGS): flow/config.mk
 # ----------------------------------------------------------------------------
 clock-check: $(CLOCK_SETTINGS)
 	mkdir -p $(dir $(CLOCK_REPORT))
-	@echo "check_clock_tree.tcl on $(CLOCK_ODB), Liberty lists and clock layer from $(CLOCK_SETTINGS)"
+	@echo "check_clock_tree.tcl on $(CLOCK_ODB), Liberty lists from $(CLOCK_SETTINGS), clock wire RC from flow/cts_wire_rc.tcl"
 	@KMTT_ODB=$(CLOCK_ODB) KMTT_REPORT=$(CLOCK_REPORT) $(CLOCK_RUN)
 
 # A tag macro behind four delay cells must fail the check

@@ -91,17 +91,20 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# BUFx12 and BUFx16f under a BUFx24 root, with wires estimated on M5 and
-# routed on M4 to M7. The macros get their own buffers on the register
-# tree and the scan chains are reordered by clock leaf after the build.
-# Timing is repaired in the hook once the constraints have been read
-# again with the built tree.
+# The builder grows the free and the gated trees from BUFx24 buffers with
+# -balance_levels. The hooks move each clock gate to its loads before the
+# build, size every clock buffer by its load after it (BUFx12f, BUFx16f,
+# BUFx24), hang the macros 40 ps ahead of the registers, balance the gated
+# branches and reorder the scan chains by clock leaf. Wires are estimated
+# with the routed RC of run 08 (cts_wire_rc.tcl) and routed on M4 to M7.
+# Timing is repaired in the hook once the constraints have been read again
+# with the built tree.
 export PRE_CTS_TCL            = $(KMTT_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(KMTT_FLOW)/cts_finish.tcl
 export KMTT_FLOW_SDC          = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER  = M4
 export SETUP_SLACK_MARGIN     = 10
 
@@ -123,4 +126,4 @@ $(KMTT_RESULTS)/1_2_yosys.v:          $(SYNTH_SCRIPT) $(KMTT_CONSTRAINTS)
 $(KMTT_RESULTS)/2_1_floorplan.odb:    $(PRE_FLOORPLAN_TCL)
 $(KMTT_RESULTS)/3_3_place_gp.odb:     $(POST_GLOBAL_PLACE_TCL)
 $(KMTT_RESULTS)/3_5_place_dp.odb:     $(POST_DETAIL_PLACE_TCL)
-$(KMTT_RESULTS)/4_1_cts.odb:          $(PRE_CTS_TCL) $(POST_CTS_TCL) $(KMTT_FLOW)/cts_balance.tcl $(KMTT_FLOW)/scan_reorder.tcl
+$(KMTT_RESULTS)/4_1_cts.odb:          $(PRE_CTS_TCL) $(POST_CTS_TCL) $(KMTT_FLOW)/cts_balance.tcl $(KMTT_FLOW)/scan_reorder.tcl $(KMTT_FLOW)/cts_wire_rc.tcl

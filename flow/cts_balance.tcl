@@ -1,21 +1,25 @@
 # ============================================================================
-# cts_balance.tcl : macro clock buffers placed on the tree by arrival
+# cts_balance.tcl : clock buffer sizes, macro taps and branch balance
 # ============================================================================
 
-# Each macro clock pin gets a buffer of its own, which is moved onto the
-# free-tree net whose arrival clocks the macro a set lead ahead of the
-# registers' median. A move stays within a short distance of the new net's
-# pins, shifts the arrival by at most about one buffer level and adds few
-# loads to any one net. The timing is read again after each pass.
+# After the build, each clock buffer is sized by its load. Each macro clock
+# pin then gets a buffer of its own. Units (the macros' buffers and the
+# clock gates) are moved onto the tree net whose arrival clocks their sinks
+# at the registers' median, the macros a set lead ahead. A move stays within a set distance of the new net's pins and
+# adds few loads to any one net. A unit that no net can serve and that is
+# early gets a delay buffer ahead of it. The timing is read again after
+# each pass.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
-set ::kmtt_clock_reach     [expr {30.0 * $dbu}]
-set ::kmtt_clock_tolerance 15.0
+set ::kmtt_clock_reach     [expr {60.0 * $dbu}]
+set ::kmtt_clock_tolerance 10.0
 set ::kmtt_macro_lead      40.0
 set ::kmtt_loads_per_net   2
-set ::kmtt_move_window     60.0
-set ::kmtt_balance_passes  4
+set ::kmtt_move_window     80.0
+set ::kmtt_balance_passes  6
+set ::kmtt_delay_buffer    BUFx4f_ASAP7_75t_L
+set ::kmtt_delay_step      25.0
 
 proc clock_buffer_master {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -107,20 +111,65 @@ proc free_tree {} {
   return $buffers
 }
 
+# Clock buffer sizes by load
+# BUFx12f is as fast as BUFx16f up to 40 fF at SS (41.4 against 41.1 ps)
+# and faster below, BUFx16f serves up to 80 fF and BUFx24 above. The load
+# is the estimated net capacitance at the slow corner.
+set size_steps {
+  40.0 BUFx12f_ASAP7_75t_L
+  80.0 BUFx16f_ASAP7_75t_L
+  1e9  BUFx24_ASAP7_75t_L
+}
+proc size_clock_buffers {steps} {
+  set scene [sta::cmd_scene]
+  set sizes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match clkdly_* [$inst getName]]} {
+      continue
+    }
+    set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e15}]
+    foreach {limit name} $steps {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $name} {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+    }
+    dict incr sizes $name
+  }
+  return $sizes
+}
+utl::info FLW 954 "clock buffers by load: [size_clock_buffers $size_steps]"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Macro clock buffers
-# Each macro clock pin (0.025 pF) gets a BUFx12 of its own beside it, so
+# Each macro clock pin (25 fF) gets a BUFx12f of its own beside it, so
 # that its load does not slow a shared branch. The buffer starts on the
 # input net of the nearest leaf buffer and is balanced below.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set leaves {}
-foreach inst [free_tree] {
-  foreach iterm [[[clock_output $inst] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [is_sink $iterm]} {
-      lappend leaves $inst
-      break
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+proc free_leaves {} {
+  set leaves {}
+  foreach inst [free_tree] {
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_sink $iterm]} {
+        lappend leaves $inst
+        break
+      }
     }
   }
+  return $leaves
 }
+set leaves [free_leaves]
 
 set ::kmtt_macro_buffers {}
 foreach entry $::kmtt_macro_clocks {
@@ -152,16 +201,27 @@ global_connect
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Clock gates of the core clock
+set ::kmtt_clock_gates {}
+foreach inst [$block getInsts] {
+  if {![clock_gate_master $inst]} {
+    continue
+  }
+  set input [[clock_input $inst] getNet]
+  if {$input ne "NULL" && "clk" in [lmap clock [get_property [sta::find_pin "[$inst getName]/CLK"] clocks] {get_name $clock}]} {
+    lappend ::kmtt_clock_gates $inst
+  }
+}
+
 # Target arrival
 # The median arrival of the registers on free leaf buffers, which the
-# builder balanced among themselves. It is read again in each pass, since
-# the moves load the upper levels of the tree.
+# builder balanced among themselves, read once before the moves.
 proc clock_target {} {
   set arrivals {}
-  foreach leaf [free_tree] {
-    foreach iterm [[[clock_output $leaf] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
-        lappend arrivals [pin_arrival $iterm]
+  foreach unit [free_leaves] {
+    foreach sink [sinks_below $unit] {
+      if {![[[$sink getInst] getMaster] isBlock]} {
+        lappend arrivals [pin_arrival $sink]
       }
     }
   }
@@ -169,36 +229,62 @@ proc clock_target {} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
+# Delay buffer ahead of a unit
+proc delay_unit {unit} {
+  set block  [ord::get_db_block]
+  set input  [clock_input $unit]
+  set net    [$input getNet]
+  set name   "clkdly_[incr ::kmtt_delay_count]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::kmtt_delay_buffer] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  lassign [pin_centre $input] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input connect $output
+  return $buffer
+}
+
 # Balancing passes
+set delay_buffers {}
+set added {}
+set ::kmtt_delay_count 0
 for {set pass 1} {$pass <= $::kmtt_balance_passes} {incr pass} {
   set free   [free_tree]
-  set target [clock_target]
+  if {$pass == 1} {
+    set target [clock_target]
+  }
+  set units  [concat $::kmtt_macro_buffers $::kmtt_clock_gates]
   utl::info FLW 951 [format "pass %d: clock target %.1f ps at the slow corner, macros %.1f ps earlier" $pass $target $::kmtt_macro_lead]
-
-  set units $::kmtt_macro_buffers
 
   # Anchors: input pins of free buffers that are not units
   set anchors {}
   foreach inst $free {
-    if {$inst ni $units} {
+    if {$inst ni $units && $inst ni $delay_buffers} {
       set input [clock_input $inst]
       lappend anchors [list $input [pin_arrival $input] {*}[pin_centre $input]]
     }
   }
 
-  set added {}
   set moves 0
+  set delays 0
   foreach unit $units {
-    set input   [clock_input $unit]
-    set sinks   [sinks_below $unit]
+    set input [clock_input $unit]
+    set sinks [sinks_below $unit]
     if {![llength $sinks]} {
       continue
     }
     set arrival [pin_arrival $input]
     set below   [expr {[mean [lmap sink $sinks {pin_arrival $sink}]] - $arrival}]
-    set wanted  [expr {$target - $::kmtt_macro_lead}]
-    set error [expr {abs($arrival + $below - $wanted)}]
-    if {$error <= $::kmtt_clock_tolerance} {
+    set wanted  $target
+    if {$unit in $::kmtt_macro_buffers} {
+      set wanted [expr {$target - $::kmtt_macro_lead}]
+    }
+    set error [expr {$arrival + $below - $wanted}]
+    if {abs($error) <= $::kmtt_clock_tolerance} {
       continue
     }
     lassign [pin_centre $input] unit_x unit_y
@@ -222,20 +308,24 @@ for {set pass 1} {$pass <= $::kmtt_balance_passes} {incr pass} {
         set best [list $cost $miss $net]
       }
     }
-    if {![llength $best] || [lindex $best 1] > $error - $::kmtt_clock_tolerance / 2} {
-      continue
+    if {[llength $best] && [lindex $best 1] <= abs($error) - $::kmtt_clock_tolerance / 2} {
+      set net [lindex $best 2]
+      $input disconnect
+      $input connect $net
+      dict incr added [$net getName]
+      incr moves
+    } elseif {$error < -$::kmtt_delay_step} {
+      lappend delay_buffers [delay_unit $unit]
+      incr delays
     }
-    set net [lindex $best 2]
-    $input disconnect
-    $input connect $net
-    dict incr added [$net getName]
-    incr moves
   }
 
   estimate_parasitics -placement
+  size_clock_buffers $size_steps
+  estimate_parasitics -placement
   sta::worst_slack_cmd max
-  utl::info FLW 952 "clock balancing pass $pass: $moves moves"
-  if {$moves == 0} {
+  utl::info FLW 952 "clock balancing pass $pass: $moves moves, $delays delay buffers"
+  if {$moves == 0 && $delays == 0} {
     break
   }
 }
@@ -254,5 +344,8 @@ foreach inst [free_tree] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
+}
+if {[llength $delay_buffers]} {
+  detailed_placement
 }
 estimate_parasitics -placement

@@ -9,6 +9,7 @@ set dbu   [$block getDbUnitsPerMicron]
 source $::env(KMTT_FLOW)/cts_balance.tcl
 source $::env(KMTT_FLOW)/scan_reorder.tcl
 
+
 # Constraints with the built tree
 # Port budgets now count from the registers' mean clock arrival, so the
 # constraints are read again before timing repair.
@@ -70,6 +71,16 @@ proc report_tree {title} {
   dict for {label pins} $::kmtt_clock_groups {
     report_group $label $pins
   }
+  set worst {0.0 none}
+  dict for {label pins} $::kmtt_clock_groups {
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {$slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  utl::info FLW 948 [format "worst clock pin slew %.1f ps at %s" {*}$worst]
 }
 
 report_tree "before repair"
@@ -86,3 +97,27 @@ estimate_parasitics -placement
 report_tree "after repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# Trunk wires at double width and spacing
+# Nets of the free tree that drive only buffers and gates carry the long
+# runs. Their resistance halves at double width, which the estimate leaves
+# out, so the estimate stays on the safe side there. The rule is set
+# after timing repair, which can stop on nets with a rule (ODB-0445).
+create_ndr -name kmtt_clock_trunk \
+  -width   {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set trunk_nets 0
+foreach inst [free_tree] {
+  set net [[clock_output $inst] getNet]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_sink $iterm]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr kmtt_clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 944 "$trunk_nets trunk nets at double width and spacing"

@@ -2,14 +2,17 @@
 # scan_reorder.tcl : scan chains reordered by clock leaf after the tree
 # ============================================================================
 
-# Each chain keeps its flops, its scan_in head and its scan_out end. Inside
+# Each chain keeps its flops, its scan_in port and its scan_out port. Inside
 # the chain, flops that share a clock leaf net follow each other, so that
 # most shift paths see no clock skew and need no hold buffer. The order is
 # nearest neighbour from the chain's head, staying on one leaf net until
-# its flops are used up.
+# its flops are used up. The first and the last flop of a chain are timed
+# against the ports, so both are taken from the flops whose clock arrives
+# within a set window of the chain's mean arrival.
 
 set block [ord::get_db_block]
 set chains 19
+set end_window 12.0
 
 proc scan_flop {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]}]
@@ -54,6 +57,35 @@ proc qn_net {inst} {
     $output connect $net
   }
   return $net
+}
+
+proc clock_arrival {inst} {
+  set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    utl::error FLW 964 "[$inst getName] has no clock arrival"
+  }
+  return $arrival
+}
+
+# Flop of a list nearest to a point among those near the mean arrival
+proc end_flop {flops arrivals mean window x y} {
+  set best {}
+  foreach inst $flops arrival $arrivals {
+    if {abs($arrival - $mean) > $window || [string match */stage1* [$inst getName]]} {
+      continue
+    }
+    lassign [centre $inst] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc port_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc centre {inst} {
@@ -127,14 +159,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set last_net [[[lindex $flops end] findITerm QN] getNet]
 
+  # Chain ends near the mean clock arrival
+  set arrivals [lmap inst $flops {clock_arrival $inst}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set first [end_flop $flops $arrivals $mean $end_window {*}[centre [$head_pin getInst]]]
+  if {$first eq ""} {
+    set first [$head_pin getInst]
+  }
+  set rest_flops {}
+  set rest_arrivals {}
+  foreach inst $flops arrival $arrivals {
+    if {$inst ne $first} {
+      lappend rest_flops $inst
+      lappend rest_arrivals $arrival
+    }
+  }
+  set last [end_flop $rest_flops $rest_arrivals $mean $end_window {*}[port_centre $scan_out]]
+
   # New order
   set left {}
   foreach inst $flops {
-    dict set left [$inst getName] [list $inst [[[$inst findITerm CLK] getNet] getName] {*}[centre $inst]]
+    if {$inst ne $first && $inst ne $last} {
+      dict set left [$inst getName] [list $inst [[[$inst findITerm CLK] getNet] getName] {*}[centre $inst]]
+    }
   }
-  lassign [centre [$head_pin getInst]] x y
-  set leaf  ""
-  set order {}
+  lassign [centre $first] x y
+  set leaf  [[[$first findITerm CLK] getNet] getName]
+  set order [list $first]
   while {[dict size $left]} {
     set best {}
     dict for {name entry} $left {
@@ -153,10 +204,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # A synchronizer's first stage never ends a chain
-  for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
-    if {![string match */stage1* [[lindex $order $k] getName]]} {
-      set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
-      break
+  if {$last ne ""} {
+    lappend order $last
+  } else {
+    for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
+      if {![string match */stage1* [[lindex $order $k] getName]]} {
+        set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
+        break
+      }
     }
   }
 
@@ -203,6 +258,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr links
     }
   }
-  utl::info FLW 962 "scan chain $chain: [llength $order] flops, $links links between clock leaf nets"
+  utl::info FLW 962 [format "scan chain %d: %d flops, %d links between clock leaf nets, ends %.1f and %.1f ps against a mean of %.1f ps" \
+    $chain [llength $order] $links [clock_arrival [lindex $order 0]] [clock_arrival [lindex $order end]] $mean]
 }
 utl::info FLW 963 "scan reorder removed $removed buffers left without loads"

@@ -16,8 +16,8 @@ set corners {
 }
 set macro_libraries ADDITIONAL_LIBS
 
-# Estimated clock wires take the RC of the flow's lowest clock routing layer
-set clock_layer_setting MIN_CLK_ROUTING_LAYER
+# Estimated clock wires take the flow's clock wire RC
+set clock_rc [file join [file dirname [file dirname [file normalize [info script]]]] flow cts_wire_rc.tcl]
 
 set lines {}
 proc report {{text ""}} {
@@ -46,7 +46,6 @@ proc setting {name} {
 set odb         [setting KMTT_ODB]
 set spef        [setting KMTT_SPEF]
 set output      [setting KMTT_REPORT]
-set clock_layer [setting $clock_layer_setting]
 if {$output eq ""} {
   puts "check_clock_tree: FAIL, no report file given (KMTT_REPORT)"
   exit 1
@@ -67,6 +66,9 @@ if {$spef ne "" && ![file exists $spef]} {
 }
 if {$spef eq "" && ![file exists [setting FLOW_HOME]/platforms/asap7/setRC.tcl]} {
   fail "no layer RC file for estimated parasitics (FLOW_HOME)"
+}
+if {$spef eq "" && ![file exists $clock_rc]} {
+  fail "no clock wire RC file $clock_rc"
 }
 
 set libraries {}
@@ -112,12 +114,12 @@ set started  [clock seconds]
 set statuses {}
 
 proc start_scene {} {
-  global pending running work scene_script libraries odb spef clock_layer
+  global pending running work scene_script libraries odb spef clock_rc
   lassign [lindex $pending 0] mode corner
   set pending [lrange $pending 1 end]
   set ::env(KMTT_ODB)          $odb
   set ::env(KMTT_SPEF)         $spef
-  set ::env(KMTT_CLOCK_LAYER)  $clock_layer
+  set ::env(KMTT_CLOCK_RC)     $clock_rc
   set ::env(KMTT_CLOCK_MODE)   $mode
   set ::env(KMTT_CLOCK_LIBS)   [dict get $libraries $corner]
   set ::env(KMTT_CLOCK_DATA)   $work/${mode}_$corner.data

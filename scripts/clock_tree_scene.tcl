@@ -19,13 +19,9 @@ if {$::env(KMTT_SPEF) ne ""} {
   puts $output [list parasitics "SPEF $::env(KMTT_SPEF)"]
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set clock_wires "the platform's clock wire RC"
-  if {$::env(KMTT_CLOCK_LAYER) ne ""} {
-    set_wire_rc -clock -layer $::env(KMTT_CLOCK_LAYER)
-    set clock_wires "clock wires on $::env(KMTT_CLOCK_LAYER)"
-  }
+  source $::env(KMTT_CLOCK_RC)
   estimate_parasitics -placement
-  puts $output [list parasitics "estimate_parasitics -placement, $clock_wires"]
+  puts $output [list parasitics "estimate_parasitics -placement, clock wires from $::env(KMTT_CLOCK_RC)"]
 }
 
 # Mode constraints with the tree built

@@ -299,6 +299,129 @@ placement, each within one clock domain, at most 500 flops each. No
 lockup latches are needed. Macro chip enables are low while ``scan_en`` is
 high.
 
+4.4 Clock tree
+~~~~~~~~~~~~~~
+
+``clk`` enters at the south pin (x = 105.7 um). The tree builder grows an
+H-tree from the core centre with a BUFx24 at its root, one tree for the
+free registers and one for the 73 clock gates. Each gate drives a subtree
+of its own. The ten macro clock pins are taken off the tree before the
+build and each is hung on the register tree through a BUFx12f beside the
+pin, 40 ps ahead of the registers' median arrival. ``ring_clk`` has its
+own small tree from the same edge.
+
+Clock nets are routed on M4 to M7. M5 to M7 alone overflowed in run 08,
+since the supply via stacks close M6 every 21.6 um. Trunk nets, which
+drive only buffers and gates, carry a non-default rule of double width and
+double spacing (``kmtt_clock_trunk``). Leaf nets use the default rule.
+
+The following table gives the layer RC of the platform and the estimate
+that the tree is built and checked with.
+
+=========================  ==============  ===============
+Layer                      R (ohm/um)      C (fF/um)
+=========================  ==============  ===============
+M4                         20.3            0.189
+M5                         19.3            0.172
+M6                         11.9            0.176
+M7                         12.5            0.147
+Platform clock default     51.4            0.145
+Clock estimate             24.4            0.227
+=========================  ==============  ===============
+
+On run 08's tree, the routed clock nets (OpenRCX) had 1.33 to 1.55 times
+the wire delay of the M4 layer RC, from detours round the macros, vias and
+pin access on M2 and M3. The clock estimate is therefore M4 with 1.2 times
+its resistance and 1.2 times its capacitance. The macro-long leaf nets of
+run 08 (up to 87 ps of routed wire delay against 34 ps estimated) are
+avoided by construction, since every gate sits at its loads.
+
+4.4.1 Buffer sizes
+^^^^^^^^^^^^^^^^^^
+
+After the build, each clock buffer is sized by the estimated capacitance
+of the net that it drives at SS. The following table gives the rule and
+the Liberty figures at SS and an input slew of 40 ps.
+
+==========  ===========  ==========================  ==========================
+Cell        Load (fF)    Delay at 20 / 40 / 60 fF    Output slew at 20 / 40 fF
+==========  ===========  ==========================  ==========================
+BUFx12f     up to 40     32.2 / 41.4 / 50.4 ps       27.2 / 47.7 ps
+BUFx16f     40 to 80     33.7 / 41.1 / 48.1 ps       24.1 / 40.2 ps
+BUFx24      over 80      37.9 / 42.8 / 48.3 ps       25.0 / 35.5 ps
+BUFx4f      delay only   49.5 ps at 20 fF            62.8 ps
+==========  ===========  ==========================  ==========================
+
+BUFx12f is as fast as BUFx16f up to 40 fF and faster below, with half the
+area of BUFx24. BUFx4f serves only as a delay cell ahead of an early gate
+or macro buffer (about 25 ps at a single load).
+
+4.4.2 Clock gates
+^^^^^^^^^^^^^^^^^
+
+Placement leaves a gate near its enable logic, up to 50 um from its
+registers (``u_bank0/u_maint/u_cg_check`` at x = 101.3 um with its loads'
+centroid at x = 54.4 um on run 08's placement). Ahead of the build, each
+gate moves onto the register nearest to the centroid of its loads, which
+is always a legal spot outside the macros, and is legalized there. The
+builder then grows the gated subtree from the centre of the loads.
+
+Gates are not cloned. A clone adds a latch that the synthesis netlist does
+not have, and the equivalence and structure checks were not run on a
+cloned database. The gates of a bank (``b2``, ``b3``, ``check``,
+``compute``) drive registers on both sides of the tag macro, so a clone
+per channel would shorten their subtrees. This is left open.
+
+4.4.3 Balance
+^^^^^^^^^^^^^
+
+The builder balances the gated subtrees against the free registers
+coarsely, from its own estimate of each subtree, and puts 60 to 80 ps of
+delay buffers ahead of the register tree for it. These delay buffers are
+taken out after the build. Each gate and each macro buffer is then moved
+onto the tree net whose arrival clocks its sinks at the free registers'
+median at SS, the macros 40 ps ahead. A move stays within 25 um of the new
+net's driver, adds at most two loads to any one net and is followed by a
+new sizing of the buffers. A unit that stays more than 15 ps early gets a
+BUFx4f (about 25 ps) ahead of it.
+
+The scan chains are reordered by clock leaf after the balance. The first
+and the last flop of each chain are taken from the flops whose clock
+arrives within 12 ps of the chain's mean, since sign-off judges the port
+skew at the chain ends against 5% of the period (55.6 ps).
+
+4.4.4 Slew and insertion budget
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock slew target is 80 ps at SS at every pin of the tree. By the
+Liberty, a buffer's output slew at TT is 0.70 times that at SS (BUFx12f,
+19.1 against 27.2 ps at 20 fF), so 80 ps at SS gives at most 56 ps at TT,
+within the 60 ps limit at every clock pin.
+
+The following table gives the insertion budget by level at SS, with the
+clock estimate above.
+
+================================================  ===========================  ==========
+Level                                             Cells                        SS (ps)
+================================================  ===========================  ==========
+Clock pin to the tree root (35 um, pin driver)    none                         45
+Root to the core centre                           BUFx24 root, one BUFx12f     50
+H-tree, three levels at 20 to 40 um               BUFx12f or BUFx16f           120
+Leaf buffer, or gate with its first buffer        BUFx12f, or ICGx1 + BUFx12f  60
+Leaf net to the clock pin                         none                         30
+Balance margin above the median                   delay buffers, moves         40
+Total                                                                          345
+================================================  ===========================  ==========
+
+A gated branch takes the place of one H-tree level with its gate (about
+30 ps) and one subtree level. The macros' taps end 40 ps below the
+median.
+
+Skew is budgeted as follows. Register clock pins stay within 30 ps of the
+median: 10 ps of balance tolerance per unit and 20 ps of spread inside a
+subtree. The macros sit 40 ps ahead of the median, so the spread over all
+clock pins is at most 70 ps against the limit of 80 ps.
+
 5. Floorplan
 ------------
 

@@ -5,21 +5,21 @@
 # After the build, each clock buffer is sized by its load. Each macro clock
 # pin then gets a buffer of its own. Units (the macros' buffers and the
 # clock gates) are moved onto the tree net whose arrival clocks their sinks
-# at the registers' median, the macros a set lead ahead. A move stays within a set distance of the new net's pins and
-# adds few loads to any one net. A unit that no net can serve and that is
-# early gets a delay buffer ahead of it. The timing is read again after
-# each pass.
+# at the registers' median, the macros a set lead ahead. A move stays
+# within a set distance of the new net's driver and adds few loads to any
+# one net. A unit that no net can serve and that is early gets a delay
+# buffer ahead of it. The timing is read again after each pass.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
-set ::kmtt_clock_reach     [expr {60.0 * $dbu}]
+set ::kmtt_clock_reach     [expr {25.0 * $dbu}]
 set ::kmtt_clock_tolerance 10.0
 set ::kmtt_macro_lead      40.0
 set ::kmtt_loads_per_net   2
 set ::kmtt_move_window     80.0
 set ::kmtt_balance_passes  6
 set ::kmtt_delay_buffer    BUFx4f_ASAP7_75t_L
-set ::kmtt_delay_step      25.0
+set ::kmtt_delay_step      15.0
 
 proc clock_buffer_master {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -260,12 +260,16 @@ for {set pass 1} {$pass <= $::kmtt_balance_passes} {incr pass} {
   set units  [concat $::kmtt_macro_buffers $::kmtt_clock_gates]
   utl::info FLW 951 [format "pass %d: clock target %.1f ps at the slow corner, macros %.1f ps earlier" $pass $target $::kmtt_macro_lead]
 
-  # Anchors: input pins of free buffers that are not units
+  # Anchors: input pins of free buffers that are not units, placed at the
+  # driver of their net, since a new load's wire runs from there
   set anchors {}
   foreach inst $free {
     if {$inst ni $units && $inst ni $delay_buffers} {
-      set input [clock_input $inst]
-      lappend anchors [list $input [pin_arrival $input] {*}[pin_centre $input]]
+      set input  [clock_input $inst]
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend anchors [list $input [pin_arrival $input] {*}[pin_centre $driver]]
+      }
     }
   }
 

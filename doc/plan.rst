@@ -383,7 +383,10 @@ onto the tree net whose arrival clocks its sinks at the free registers'
 median at SS, the macros 40 ps ahead. A move stays within 25 um of the new
 net's driver, adds at most two loads to any one net and is followed by a
 new sizing of the buffers. A unit that stays more than 15 ps early gets a
-BUFx4f (about 25 ps) ahead of it.
+BUFx4f (about 25 ps) ahead of it. A leaf net whose sinks lie more than
+40 um from its driver gives those sinks a BUFx12f of their own at their
+centre. This serves the miss queue's answer gates, whose registers spread
+from x = 30 to 169 um along the north strip.
 
 The scan chains are reordered by clock leaf after the balance. The first
 and the last flop of each chain are taken from the flops whose clock
@@ -396,7 +399,10 @@ skew at the chain ends against 5% of the period (55.6 ps).
 The clock slew target is 80 ps at SS at every pin of the tree. By the
 Liberty, a buffer's output slew at TT is 0.70 times that at SS (BUFx12f,
 19.1 against 27.2 ps at 20 fF), so 80 ps at SS gives at most 56 ps at TT,
-within the 60 ps limit at every clock pin.
+within the 60 ps limit at every clock pin. The ratio holds only where the
+cell sets the slew. On a long leaf net the wire sets it, and the ratio
+rose to 0.93 (78.8 ps at SS, 73.6 ps at TT on a 72 um leaf net), hence
+the split of long leaf nets.
 
 The following table gives the insertion budget by level at SS, with the
 clock estimate above.

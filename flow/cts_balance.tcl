@@ -349,7 +349,51 @@ foreach inst [free_tree] {
     odb::dbNet_destroy $net
   }
 }
-if {[llength $delay_buffers]} {
-  detailed_placement
+# Long leaf nets split
+# A gate whose registers spread along a strip (the miss queue's answer
+# registers, 30 to 169 um in x) leaves a few sinks far from their leaf
+# buffer, where the slew rises past the limit. Sinks more than a set
+# distance from the driver get a BUFx12f of their own at their centre.
+set split_distance [expr {40.0 * $dbu}]
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [pin_centre [$net getFirstOutput]] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [pin_centre $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $split_distance} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $far {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name   "clksplit_[incr splits]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
 }
+utl::info FLW 956 "$splits leaf nets split for distant sinks"
+
+detailed_placement
 estimate_parasitics -placement

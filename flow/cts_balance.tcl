@@ -114,11 +114,20 @@ proc free_tree {} {
 # Clock buffer sizes by load
 # BUFx12f is as fast as BUFx16f up to 40 fF at SS (41.4 against 41.1 ps)
 # and faster below, BUFx16f serves up to 80 fF and BUFx24 above. The load
-# is the estimated net capacitance at the slow corner.
+# is the estimated net capacitance at the slow corner. The tree's buffers
+# and gates are SLVT: in LVT the free registers' median alone was 331.6 ps
+# at SS, which left no room under the 350 ps cap. They are under 2% of
+# the cells.
 set size_steps {
-  40.0 BUFx12f_ASAP7_75t_L
-  80.0 BUFx16f_ASAP7_75t_L
-  1e9  BUFx24_ASAP7_75t_L
+  40.0 BUFx12f_ASAP7_75t_SL
+  80.0 BUFx16f_ASAP7_75t_SL
+  1e9  BUFx24_ASAP7_75t_SL
+}
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
 }
 proc size_clock_buffers {steps} {
   set scene [sta::cmd_scene]
@@ -156,7 +165,7 @@ sta::worst_slack_cmd max
 # Each macro clock pin (25 fF) gets a BUFx12f of its own beside it, so
 # that its load does not slow a shared branch. The buffer starts on the
 # input net of the nearest leaf buffer and is balanced below.
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 proc free_leaves {} {
   set leaves {}
   foreach inst [free_tree] {
@@ -380,13 +389,21 @@ foreach net [$block getNets] {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
+  # The split buffer hangs beside the leaf's driver, from the net that
+  # feeds it, so that the far sinks keep their number of stages. Below a
+  # gate it can only follow the gate.
+  set driver_inst [[$net getFirstOutput] getInst]
+  set source_net  $net
+  if {[clock_buffer_master $driver_inst]} {
+    set source_net [[clock_input $driver_inst] getNet]
+  }
   set name   "clksplit_[incr splits]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $output
   foreach iterm $far {
     $iterm disconnect

@@ -13,8 +13,9 @@
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set ::kmtt_clock_reach     [expr {25.0 * $dbu}]
+set ::kmtt_macro_reach     [expr {50.0 * $dbu}]
 set ::kmtt_clock_tolerance 10.0
-set ::kmtt_macro_lead      40.0
+set ::kmtt_macro_lead      30.0
 set ::kmtt_loads_per_net   2
 set ::kmtt_move_window     80.0
 set ::kmtt_balance_passes  6
@@ -257,107 +258,6 @@ proc delay_unit {unit} {
   return $buffer
 }
 
-# Balancing passes
-set delay_buffers {}
-set added {}
-set ::kmtt_delay_count 0
-for {set pass 1} {$pass <= $::kmtt_balance_passes} {incr pass} {
-  set free   [free_tree]
-  if {$pass == 1} {
-    set target [clock_target]
-  }
-  set units  [concat $::kmtt_macro_buffers $::kmtt_clock_gates]
-  utl::info FLW 951 [format "pass %d: clock target %.1f ps at the slow corner, macros %.1f ps earlier" $pass $target $::kmtt_macro_lead]
-
-  # Anchors: input pins of free buffers that are not units, placed at the
-  # driver of their net, since a new load's wire runs from there
-  set anchors {}
-  foreach inst $free {
-    if {$inst ni $units && $inst ni $delay_buffers} {
-      set input  [clock_input $inst]
-      set driver [[$input getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
-        lappend anchors [list $input [pin_arrival $input] {*}[pin_centre $driver]]
-      }
-    }
-  }
-
-  set moves 0
-  set delays 0
-  foreach unit $units {
-    set input [clock_input $unit]
-    set sinks [sinks_below $unit]
-    if {![llength $sinks]} {
-      continue
-    }
-    set arrival [pin_arrival $input]
-    set below   [expr {[mean [lmap sink $sinks {pin_arrival $sink}]] - $arrival}]
-    set wanted  $target
-    if {$unit in $::kmtt_macro_buffers} {
-      set wanted [expr {$target - $::kmtt_macro_lead}]
-    }
-    set error [expr {$arrival + $below - $wanted}]
-    if {abs($error) <= $::kmtt_clock_tolerance} {
-      continue
-    }
-    lassign [pin_centre $input] unit_x unit_y
-    set best {}
-    foreach anchor $anchors {
-      lassign $anchor pin anchor_arrival anchor_x anchor_y
-      set net [$pin getNet]
-      set distance [expr {abs($anchor_x - $unit_x) + abs($anchor_y - $unit_y)}]
-      if {$distance > $::kmtt_clock_reach || $net eq [$input getNet]} {
-        continue
-      }
-      if {abs($anchor_arrival - $arrival) > $::kmtt_move_window} {
-        continue
-      }
-      if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $::kmtt_loads_per_net} {
-        continue
-      }
-      set miss [expr {abs($anchor_arrival + $below - $wanted)}]
-      set cost [expr {$miss + 0.2 * $distance / $dbu}]
-      if {![llength $best] || $cost < [lindex $best 0]} {
-        set best [list $cost $miss $net]
-      }
-    }
-    if {[llength $best] && [lindex $best 1] <= abs($error) - $::kmtt_clock_tolerance / 2} {
-      set net [lindex $best 2]
-      $input disconnect
-      $input connect $net
-      dict incr added [$net getName]
-      incr moves
-    } elseif {$error < -$::kmtt_delay_step} {
-      lappend delay_buffers [delay_unit $unit]
-      incr delays
-    }
-  }
-
-  estimate_parasitics -placement
-  size_clock_buffers $size_steps
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  utl::info FLW 952 "clock balancing pass $pass: $moves moves, $delays delay buffers"
-  if {$moves == 0 && $delays == 0} {
-    break
-  }
-}
-
-# Nets left without loads by the moves
-foreach inst [free_tree] {
-  set net [[clock_output $inst] getNet]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    utl::info FLW 953 "removing unloaded clock buffer [$inst getName]"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-}
 # Long leaf nets split
 # A gate whose registers spread along a strip (the miss queue's answer
 # registers, 30 to 169 um in x) leaves a few sinks far from their leaf
@@ -411,6 +311,110 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 956 "$splits leaf nets split for distant sinks"
+estimate_parasitics -placement
+
+# Balancing passes
+set delay_buffers {}
+set added {}
+set ::kmtt_delay_count 0
+for {set pass 1} {$pass <= $::kmtt_balance_passes} {incr pass} {
+  set free   [free_tree]
+  if {$pass == 1} {
+    set target [clock_target]
+  }
+  set units  [concat $::kmtt_macro_buffers $::kmtt_clock_gates]
+  utl::info FLW 951 [format "pass %d: clock target %.1f ps at the slow corner, macros %.1f ps earlier" $pass $target $::kmtt_macro_lead]
+
+  # Anchors: input pins of free buffers that are not units, placed at the
+  # driver of their net, since a new load's wire runs from there
+  set anchors {}
+  foreach inst $free {
+    if {$inst ni $units && $inst ni $delay_buffers} {
+      set input  [clock_input $inst]
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend anchors [list $input [pin_arrival $input] {*}[pin_centre $driver]]
+      }
+    }
+  }
+
+  set moves 0
+  set delays 0
+  foreach unit $units {
+    set input [clock_input $unit]
+    set sinks [sinks_below $unit]
+    if {![llength $sinks]} {
+      continue
+    }
+    set arrival [pin_arrival $input]
+    set below   [expr {[mean [lmap sink $sinks {pin_arrival $sink}]] - $arrival}]
+    set wanted  $target
+    if {$unit in $::kmtt_macro_buffers} {
+      set wanted [expr {$target - $::kmtt_macro_lead}]
+    }
+    set error [expr {$arrival + $below - $wanted}]
+    if {abs($error) <= $::kmtt_clock_tolerance} {
+      continue
+    }
+    lassign [pin_centre $input] unit_x unit_y
+    set best {}
+    foreach anchor $anchors {
+      lassign $anchor pin anchor_arrival anchor_x anchor_y
+      set net [$pin getNet]
+      set distance [expr {abs($anchor_x - $unit_x) + abs($anchor_y - $unit_y)}]
+      set reach [expr {$unit in $::kmtt_macro_buffers ? $::kmtt_macro_reach : $::kmtt_clock_reach}]
+      if {$distance > $reach || $net eq [$input getNet]} {
+        continue
+      }
+      if {abs($anchor_arrival - $arrival) > $::kmtt_move_window} {
+        continue
+      }
+      if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $::kmtt_loads_per_net} {
+        continue
+      }
+      set miss [expr {abs($anchor_arrival + $below - $wanted)}]
+      set cost [expr {$miss + 0.2 * $distance / $dbu}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $miss $net]
+      }
+    }
+    if {[llength $best] && [lindex $best 1] <= abs($error) - $::kmtt_clock_tolerance / 2} {
+      set net [lindex $best 2]
+      $input disconnect
+      $input connect $net
+      dict incr added [$net getName]
+      incr moves
+    } elseif {$error < -$::kmtt_delay_step} {
+      lappend delay_buffers [delay_unit $unit]
+      incr delays
+    }
+  }
+
+  estimate_parasitics -placement
+  size_clock_buffers $size_steps
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  utl::info FLW 952 "clock balancing pass $pass: $moves moves, $delays delay buffers"
+  if {$moves == 0 && $delays == 0} {
+    break
+  }
+}
+
+# Nets left without loads by the moves
+foreach inst [free_tree] {
+  set net [[clock_output $inst] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    utl::info FLW 953 "removing unloaded clock buffer [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
 
 detailed_placement
 estimate_parasitics -placement

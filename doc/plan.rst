@@ -307,7 +307,7 @@ H-tree from the core centre with a BUFx24 at its root, one tree for the
 free registers and one for the 73 clock gates. Each gate drives a subtree
 of its own. The ten macro clock pins are taken off the tree before the
 build and each is hung on the register tree through a BUFx12f beside the
-pin, 40 ps ahead of the registers' median arrival. ``ring_clk`` has its
+pin, 20 ps ahead of the registers' median arrival. ``ring_clk`` has its
 own small tree from the same edge.
 
 Clock nets are routed on M4 to M7. M5 to M7 alone overflowed in run 08,
@@ -341,7 +341,7 @@ avoided by construction, since every gate sits at its loads.
 
 After the build, each clock buffer is sized by the estimated capacitance
 of the net that it drives at SS. The following table gives the rule and
-the Liberty figures at SS and an input slew of 40 ps.
+the Liberty figures of the LVT cells at SS and an input slew of 40 ps.
 
 ==========  ===========  ==========================  ==========================
 Cell        Load (fF)    Delay at 20 / 40 / 60 fF    Output slew at 20 / 40 fF
@@ -353,7 +353,10 @@ BUFx4f      delay only   49.5 ps at 20 fF            62.8 ps
 ==========  ===========  ==========================  ==========================
 
 BUFx12f is as fast as BUFx16f up to 40 fF and faster below, with half the
-area of BUFx24. BUFx4f serves only as a delay cell ahead of an early gate
+area of BUFx24. Every clock buffer and clock gate is SLVT. With LVT cells
+the free registers' median alone was 331.6 ps at SS on the run 10
+placement, which left no room for the balance under the 350 ps cap. The
+tree is under 2% of the cells, well inside the 25% SLVT limit. BUFx4f serves only as a delay cell ahead of an early gate
 or macro buffer (about 25 ps at a single load).
 
 4.4.2 Clock gates
@@ -376,17 +379,23 @@ per channel would shorten their subtrees. This is left open.
 ^^^^^^^^^^^^^
 
 The builder balances the gated subtrees against the free registers
-coarsely, from its own estimate of each subtree, and puts 60 to 80 ps of
-delay buffers ahead of the register tree for it. These delay buffers are
-taken out after the build. Each gate and each macro buffer is then moved
-onto the tree net whose arrival clocks its sinks at the free registers'
-median at SS, the macros 40 ps ahead. A move stays within 25 um of the new
-net's driver, adds at most two loads to any one net and is followed by a
-new sizing of the buffers. A unit that stays more than 15 ps early gets a
-BUFx4f (about 25 ps) ahead of it. A leaf net whose sinks lie more than
-40 um from its driver gives those sinks a BUFx12f of their own at their
-centre. This serves the miss queue's answer gates, whose registers spread
-from x = 30 to 169 um along the north strip.
+coarsely, from its own estimate of each subtree. A leaf net whose sinks
+lie more than 40 um from its driver first gives those sinks a BUFx12f of
+their own at their centre, fed from the net that feeds the leaf's driver,
+so that they keep their number of stages. This serves the miss queue's
+answer gates, whose registers spread from x = 30 to 169 um along the north
+strip. Each gate and each macro buffer is then moved onto the tree net
+whose arrival clocks its sinks at the free registers' median at SS, the
+macros 20 ps ahead. A gate's move stays within 25 um of the new net's
+driver and a macro buffer's within 50 um. A move adds at most two loads to
+any one net and is followed by a new sizing of the buffers. A unit that
+stays more than 15 ps early gets a BUFx4f (about 25 ps) ahead of it.
+
+The macro lead is 20 ps rather than the 40 ps first planned, because the
+free registers alone spread over about 60 ps at SS. With a lead of 30 ps
+the macros came to 238.5 to 307.0 ps against registers up to 328.5 ps, a
+skew of 90 ps at SS (run 11's tree before routing). The median is taken
+again in every pass, since moving the gates shifts it.
 
 The scan chains are reordered by clock leaf after the balance. The first
 and the last flop of each chain are taken from the flops whose clock
@@ -425,8 +434,9 @@ median.
 
 Skew is budgeted as follows. Register clock pins stay within 30 ps of the
 median: 10 ps of balance tolerance per unit and 20 ps of spread inside a
-subtree. The macros sit 40 ps ahead of the median, so the spread over all
-clock pins is at most 70 ps against the limit of 80 ps.
+subtree. The macros sit 20 ps ahead of the median, within the registers'
+spread, so the spread over all clock pins stays inside the registers'
+60 ps and the limit of 80 ps.
 
 5. Floorplan
 ------------

@@ -15,7 +15,7 @@ set dbu    [$block getDbUnitsPerMicron]
 set ::kmtt_clock_reach     [expr {25.0 * $dbu}]
 set ::kmtt_macro_reach     [expr {50.0 * $dbu}]
 set ::kmtt_clock_tolerance 10.0
-set ::kmtt_macro_lead      30.0
+set ::kmtt_macro_lead      20.0
 set ::kmtt_loads_per_net   2
 set ::kmtt_move_window     80.0
 set ::kmtt_balance_passes  6
@@ -319,9 +319,7 @@ set added {}
 set ::kmtt_delay_count 0
 for {set pass 1} {$pass <= $::kmtt_balance_passes} {incr pass} {
   set free   [free_tree]
-  if {$pass == 1} {
-    set target [clock_target]
-  }
+  set target [clock_target]
   set units  [concat $::kmtt_macro_buffers $::kmtt_clock_gates]
   utl::info FLW 951 [format "pass %d: clock target %.1f ps at the slow corner, macros %.1f ps earlier" $pass $target $::kmtt_macro_lead]
 

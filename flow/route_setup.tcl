@@ -3,7 +3,6 @@
 # ============================================================================
 
 # Signals on M2 to M7 (M1 holds the cell pins and rails), clock nets on
-# M4 to M7. M5 to M7 alone left the clock nets one horizontal layer, M6,
-# which the via stacks under the M8 straps close every 21.6 um, and the
-# global router overflowed there on the gated branches.
+# M4 to M7. M5 to M7 alone leaves the clock nets one horizontal layer, M6,
+# and the global router overflowed there on the gated branches in run 08.
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -2,9 +2,13 @@
 # eco.mk : repair stage on the routed block, eco variant of the flow
 # ============================================================================
 
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/klamath_mtt/eco
-ECO_SIGNOFF := $(BUILD)/signoff/eco_base
-ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
+ECO_RESULTS     := $(FLOW_BUILD)/results/asap7/klamath_mtt/eco
+ECO_SIGNOFF     := $(BUILD)/signoff/eco_base
+
+# Sign-off's extraction of the base database. By default a slack run of
+# its own makes it; the whole sign-off run's folder serves as well.
+ECO_PARASITICS ?= $(ECO_SIGNOFF)/parasitics
+ECO_ORFS        = $(ORFS) FLOW_VARIANT=eco
 
 .PHONY: eco
 
@@ -14,10 +18,13 @@ ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
 # repaired by flow/eco.tcl, then given the flow's final report and GDS.
 eco: finish
 	mkdir -p $(ECO_RESULTS)
-	-signoff run $(CONFIG) --only slack --out $(ECO_SIGNOFF)
-	test -s $(ECO_SIGNOFF)/parasitics/SS.spef && test -s $(ECO_SIGNOFF)/parasitics/FF.spef
-	cp $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_RESULTS)/6_0_base_slow.spef
-	cp $(ECO_SIGNOFF)/parasitics/FF.spef $(ECO_RESULTS)/6_0_base_fast.spef
+	if [ "$(ECO_PARASITICS)" = "$(ECO_SIGNOFF)/parasitics" ]; then \
+	  signoff run $(CONFIG) --only slack --out $(ECO_SIGNOFF) || true; \
+	fi
+	test $(ECO_PARASITICS)/SS.spef -nt $(FLOW_RESULTS)/6_final.odb
+	test $(ECO_PARASITICS)/FF.spef -nt $(FLOW_RESULTS)/6_final.odb
+	cp $(ECO_PARASITICS)/SS.spef $(ECO_RESULTS)/6_0_base_slow.spef
+	cp $(ECO_PARASITICS)/FF.spef $(ECO_RESULTS)/6_0_base_fast.spef
 	cp $(FLOW_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_base.odb
 	cp $(FLOW_RESULTS)/3_place.sdc  $(ECO_RESULTS)/6_0_base.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v  $(ECO_RESULTS)/1_2_yosys.v

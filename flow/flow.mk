@@ -29,7 +29,7 @@ OPENROAD_CHECK  = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 CONSTRAINT_RUN  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints
 MODE_SDCS       = constraints/klamath_mtt_func.sdc constraints/klamath_mtt_shift.sdc flow/klamath_mtt_flow.sdc
 
-.PHONY: synth floorplan place cts route finish timing ci-flow early flow-checks flow-checks-fail flow-clean
+.PHONY: synth floorplan place cts route finish timing timing-final ci-flow early flow-checks flow-checks-fail flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -57,6 +57,14 @@ timing:
 	for mode in func shift; do \
 	  KMTT_STAGE=3_place KMTT_MODE=$$mode $(ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_$$mode || exit 1; \
+	done
+
+# Routed timing of both modes with the flow's own extraction, to set
+# against sign-off's
+timing-final:
+	for mode in func shift; do \
+	  KMTT_STAGE=6_final KMTT_MODE=$$mode KMTT_SPEF=$(FLOW_RESULTS)/6_final.spef $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$mode || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------

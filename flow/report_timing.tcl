@@ -11,9 +11,23 @@ set mode   $::env(KMTT_MODE)
 set report $::env(REPORTS_DIR)/${stage}_timing_$mode.rpt
 
 read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Placed stages have ideal clocks and estimated wires; a routed stage has
+# its tree and the flow's own extraction, one SPEF for both corners.
+set spef [expr {[info exists ::env(KMTT_SPEF)] ? $::env(KMTT_SPEF) : ""}]
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(KMTT_ROOT)/constraints/klamath_mtt_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$spef ne ""} {
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Summary over both corners
 file delete $report

@@ -312,8 +312,9 @@ own small tree from the same edge.
 
 Clock nets are routed on M4 to M7. M5 to M7 alone overflowed in run 08,
 since the supply via stacks close M6 every 21.6 um. Trunk nets, which
-drive only buffers and gates, carry a non-default rule of double width and
-double spacing (``kmtt_clock_trunk``). Leaf nets use the default rule.
+drive only buffers and gates, carry a non-default rule of double spacing
+at the minimum width (``kmtt_clock_trunk``). The kit's width tables allow
+no double width on M4 to M7. Leaf nets use the default rule.
 
 The following table gives the layer RC of the platform and the estimate
 that the tree is built and checked with.

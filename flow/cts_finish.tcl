@@ -98,13 +98,16 @@ report_tree "after repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# Trunk wires at double width and spacing
+# Trunk wires at double spacing
 # Nets of the free tree that drive only buffers and gates carry the long
-# runs. Their resistance halves at double width, which the estimate leaves
-# out, so the estimate stays on the safe side there. The rule is set
-# after timing repair, which can stop on nets with a rule (ODB-0445).
+# runs and get twice the spacing, for less coupling. The width stays the
+# minimum: the kit's width tables allow no double width (M4 and M5 take
+# 0.024, 0.12 um and up, M6 and M7 0.032, 0.16 um and up), and trunks of
+# 0.048 and 0.064 um left 357 RECTONLY markers that the router could not
+# clear in run 11. The rule is set after timing repair, which can stop on
+# nets with a rule (ODB-0445).
 create_ndr -name kmtt_clock_trunk \
-  -width   {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -width   {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set trunk_nets 0
 foreach inst [free_tree] {
@@ -120,4 +123,4 @@ foreach inst [free_tree] {
     incr trunk_nets
   }
 }
-utl::info FLW 944 "$trunk_nets trunk nets at double width and spacing"
+utl::info FLW 944 "$trunk_nets trunk nets at double spacing"

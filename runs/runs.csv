@@ -9,3 +9,4 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 08,2026-12-25,245f1bc,GDS and whole sign-off run (FAIL),-29.6,-529.9,-5.6,0 (global route),0 router / 133 deck markers,26846,50750,2026-12-25_08_first_full_pass.rst
 09,2026-12-25,245f1bc,ECO detailed route (stopped),,,,,538 router (stopped),26846,,2026-12-25_09_eco_stopped.rst
 10,2026-12-25,fa914b7,detailed placement (CI clean clone with parts side by side),,,,,,26846,47760,2026-12-25_10_ci_parallel.rst
+11,2026-12-25,4cc590f,detailed route (stopped: RECTONLY from the clock trunk rule),11.2 (clock tree),,9.9 (clock tree),0 (global route),384 router (stopped),26846,47893,2026-12-25_11_closure_stopped.rst

@@ -430,14 +430,21 @@ Total                                                                          3
 ================================================  ===========================  ==========
 
 A gated branch takes the place of one H-tree level with its gate (about
-30 ps) and one subtree level. The macros' taps end 40 ps below the
-median.
+30 ps) and one subtree level. The macros' taps end 20 ps below the
+median. The levels above were budgeted with LVT cells, and the SLVT tree
+comes in under them.
 
 Skew is budgeted as follows. Register clock pins stay within 30 ps of the
 median: 10 ps of balance tolerance per unit and 20 ps of spread inside a
 subtree. The macros sit 20 ps ahead of the median, within the registers'
 spread, so the spread over all clock pins stays inside the registers'
 60 ps and the limit of 80 ps.
+
+On run 11's clock-tree database, with the estimate above, the tree
+measured 248.8 to 330.1 ps at SS (mean 291.0 ps), 66.5 ps of skew at TT
+and 63.5 ps at FF. The registers alone spread 66.4 ps at SS, over their
+60 ps budget, so the skew at SS came to 81.3 ps against the limit of
+80 ps. Routed figures are not yet measured.
 
 5. Floorplan
 ------------

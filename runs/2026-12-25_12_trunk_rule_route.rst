@@ -26,7 +26,15 @@ The router's own lines for the first iteration::
     Short                0   1742     56    373      7    269     34     90     10    107      2      0
     eolKeepOut           0   6370      0    777      0    477      0     60      0     21      0      0
 
-The first iteration had no RECTONLY marker, where run 11's had 731 (353
+The second iteration, 47 minutes long, left 3,209 (run 08: 3,460; run
+11: 3,883)::
+
+    [INFO DRT-0199]   Number of violations = 3209.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       18     52      0    427      0     75      0     14      0      8      0      3
+    eolKeepOut           0   1287      0    193      0    177      0      9      0      0      0      3
+
+Neither iteration had a RECTONLY marker, where run 11's had 731 (353
 on M4, 371 on M5, 7 on M6) and kept 357 on M4 and M5 to its fifth. The other classes are
 those of run 08's first iteration (20,531 violations), which cleared to 0
 in its later iterations.

@@ -124,8 +124,8 @@ Open (each in `signoff/pending`):
   first two route iterations (3,209 violations left), and had not
   finished when recorded. Sign-off's slack, clocks, electrical, drc and
   ir, the routed clock check, scan flush and the four-state reset must be
-  run
-  again on the next routed database. Until then the run 08 figures stand.
+  run again on the next routed database. Until then the run 08 figures
+  stand.
 - Clock tree: before routing, skew is 81.3 ps at SS against 80 ps (the
   registers spread 66.4 ps and the earliest macro tap is 42 ps under the
   registers' mean); TT and FF pass. Clock-pin slew at TT was not measured

@@ -34,7 +34,12 @@ The second iteration, 47 minutes long, left 3,209 (run 08: 3,460; run
     Metal Spacing       18     52      0    427      0     75      0     14      0      8      0      3
     eolKeepOut           0   1287      0    193      0    177      0      9      0      0      0      3
 
-Neither iteration had a RECTONLY marker, where run 11's had 731 (353
+The third, 31 minutes long, left 2,457 (run 08: 2,859; run 11: 3,325),
+of which 1,041 eolKeepOut and 233 EOL on M2 and 336 metal spacing on M3::
+
+    [INFO DRT-0199]   Number of violations = 2457.
+
+No iteration had a RECTONLY marker, where run 11's had 731 (353
 on M4, 371 on M5, 7 on M6) and kept 357 on M4 and M5 to its fifth. The other classes are
 those of run 08's first iteration (20,531 violations), which cleared to 0
 in its later iterations.

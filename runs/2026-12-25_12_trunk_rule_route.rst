@@ -39,6 +39,11 @@ of which 1,041 eolKeepOut and 233 EOL on M2 and 336 metal spacing on M3::
 
     [INFO DRT-0199]   Number of violations = 2457.
 
+The fourth, 19 minutes long, left 102 (run 08: 152), and the fifth
+stood at 68 halfway::
+
+    [INFO DRT-0199]   Number of violations = 102.
+
 No iteration had a RECTONLY marker, where run 11's had 731 (353
 on M4, 371 on M5, 7 on M6) and kept 357 on M4 and M5 to its fifth. The other classes are
 those of run 08's first iteration (20,531 violations), which cleared to 0

@@ -121,7 +121,7 @@ Open (each in `signoff/pending`):
   was stopped (RECTONLY markers from clock trunks of 0.048 and 0.064 um,
   widths that the kit's tables do not allow; now double spacing at the
   minimum width). Run 12, with that fix, had no RECTONLY marker in its
-  first three route iterations (2,457 violations left), and had not
+  first four route iterations (102 violations left), and had not
   finished when recorded. Sign-off's slack, clocks, electrical, drc and
   ir, the routed clock check, scan flush and the four-state reset must be
   run again on the next routed database. Until then the run 08 figures

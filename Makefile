@@ -33,19 +33,20 @@ lint:
 signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# The whole build from a clean checkout, the sign-off command, then the own
-# checks that it does not make, all on the final database.
-FINAL_ODB := build/flow/results/asap7/klamath_mtt/base/6_final.odb
-FULL_OUT  := $(BUILD)/signoff/full
+# The whole build from a clean checkout to the ECO's GDS, the sign-off
+# command on that database, then the own checks that it does not make.
+FINAL_RESULTS := build/flow/results/asap7/klamath_mtt/eco
+FINAL_ODB     := $(FINAL_RESULTS)/6_final.odb
+FULL_OUT      := $(BUILD)/signoff/full
 
 signoff-own:
 	$(MAKE) --no-print-directory clock-check CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(basename $(FINAL_ODB)).spef
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) --no-print-directory xreset SCAN_ODB=$(FINAL_ODB)
 
-signoff: finish
+signoff: eco
 	status=0; \
-	signoff run $(CONFIG) --out $(FULL_OUT) || status=1; \
+	signoff run $(CONFIG) -D results=$(FINAL_RESULTS) --out $(FULL_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 

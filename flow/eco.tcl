@@ -25,12 +25,19 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# A cell's footprint: its master without the threshold suffix. LVT and
+# SLVT views of a cell differ only in the implant layer, so a swap between
+# them leaves its pins and wires as they are.
+proc footprint {inst} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+}
+
 # Each net's pins and their places, to find the nets that the repair touches
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[footprint $inst]:[$inst getLocation]:[$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins "[$bterm getName]"
@@ -47,8 +54,11 @@ foreach net [$block getNets] {
 }
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [footprint $inst]
 }
+
+# Clock nets with slow routed wires
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 remove_fillers
 global_route -start_incremental
@@ -81,9 +91,10 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 970 "[$bterm getName]: output buffer added"
 }
 global_connect
-estimate_parasitics -placement
 
 # Slew, then setup and hold
+# No estimate here: the repair keeps sign-off's parasitics on every net it
+# leaves alone, and estimates only the nets that it changes.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -max_buffer_percent 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -98,7 +109,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {

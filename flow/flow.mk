@@ -61,9 +61,14 @@ timing:
 
 # Routed timing of both modes with the flow's own extraction, to set
 # against sign-off's
+# TIMING_VARIANT = eco reads the ECO's final database instead.
+TIMING_VARIANT ?= base
+
 timing-final:
 	for mode in func shift; do \
-	  KMTT_STAGE=6_final KMTT_MODE=$$mode KMTT_SPEF=$(FLOW_RESULTS)/6_final.spef $(ORFS) run \
+	  KMTT_STAGE=6_final KMTT_MODE=$$mode \
+	  KMTT_SPEF=$(FLOW_BUILD)/results/asap7/klamath_mtt/$(TIMING_VARIANT)/6_final.spef \
+	  $(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$mode || exit 1; \
 	done
 

@@ -10,16 +10,18 @@ answered from its fills while hits continue; a promoter grows runs into
 64 KB entries and a splitter cuts entries around invalidations. The block
 is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
-![Routing layers M2 to M7 of run 08](runs/pictures/2026-12-25_08_layout.png)
+![Routing layers M2 to M7 of run 12](runs/pictures/2026-12-25_12_layout.png)
 
-The block is **not signed off**. It has been routed to GDS once (run 08)
-and the whole `signoff run` has been made on it in both modes: **SIGNOFF
-FAIL**, with 22 checks passed and rtl, ir, drc, slack, clocks and
-electrical failed. Run 11 took a fix for each of those classes through
-placement, the clock tree and global route; its detailed route was
-stopped with 384 violations, 357 of them from an illegal width of the
-clock trunk rule, which is now fixed. Every open item stands in
-`signoff/pending` with its figure and cause.
+The block is **not signed off**. Run 12 (flow of commit b9dc917) was
+routed to GDS with 0 router violations, and the whole `signoff run` in
+both modes gave **SIGNOFF FAIL**: 23 checks passed, among them rtl,
+equiv, lvs, routing, power, and ir and drc (which failed only on pending
+rows that nothing fails under any more). Slack, clocks and electrical
+failed. Most of their items come from one clock net of bank 0's check
+branch, whose routed wire delays its 16 loads by up to 133 ps (run 12
+record, section 3). The ECO stage (`make eco`) now splits such clock
+nets on the routed database before its timing repair. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -39,52 +41,52 @@ synthesis settings, the flow and the ECO stage, not to the RTL.
 
 ## Targets and results
 
-The table holds the requirements' targets against what was measured. The
-run 08 column comes from run 08 of `runs/` (flow of commit ad00a71 to
-GDS, then `signoff run signoff/klamath_mtt.toml`, whole, both modes,
-`--record`, and the own checks on its final database). The run 11 column
-comes from run 11 (flow of commit 4cc590f), measured on its own placed
-and clock-tree databases, since its route was stopped; a dash means not
-measured there. The bench figures come from run 08's sign-off run and
-CI run 10.
+The table holds the requirements' targets against what was measured on
+run 12 of `runs/` (flow of commit b9dc917 to GDS, then `signoff run
+signoff/klamath_mtt.toml`, whole, both modes, `--record`, and the own
+checks on its final database). Run 08, the first full pass, is in the
+last column for comparison.
 
-| Target | Limit | Run 08, routed | Run 11, before routing | Source |
+| Target | Limit | Run 12, routed | Run 08, routed | Source |
 |---|---|---|---|---|
-| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | - | signoff bench |
-| Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | - | bench run `test=workload` |
-| Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | - | bench run `test=dr03` |
-| Bench on the synthesized and final netlists | pass | 18 of 18 runs | - | signoff gatesim |
-| Coverage | 90% lines and branches | pass | - | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | pass; one control survivor (below) | - | signoff mutants |
-| Clock gating, idle | every gated clock stopped | - | 0 edges at 73 gates over 256 idle cycles, 9 runs (run 10) | `make clock-gates` |
-| Equivalence, RTL to netlist | proved | **fail**: two state registers re-encoded | pass (clock-tree database) | signoff rtl |
-| Equivalence, synthesized to final netlist | proved | pass | pass (clock-tree database) | signoff equiv |
-| Instances | about 48,000 | 47,701 placed; 50,750 routed without fill | 47,893 placed | `scripts/count_cells.tcl` |
-| Outline | 1.6:1 at 52% | 51.9% on the floorplan | 51.9% on the floorplan | `scripts/check_floorplan.tcl` |
-| Placement density | under 60% per 5 um bin | **10 of 785 bins** over, worst 64.9% | **4 of 736 bins** over, worst 63.4% | `scripts/placement_picture.py` |
-| Setup at SS, 1,111 ps | met | **-29.6 ps**, 47 endpoints; TT +165.5 ps, FF +220.8 ps | +11.2 ps after the clock stage (flow, estimated wires) | signoff slack |
-| Hold at FF and SS | met | **-5.6 ps** at FF (one endpoint); SS +13.6 ps | +9.9 ps after the clock stage (flow) | signoff slack |
-| Shift mode, 10 ns | met | setup +5,110 ps, hold as in func | - | signoff slack |
-| Clock insertion, every flop and macro pin | at most 350 ps | **410.4 ps** at SS, 331.6 ps TT, 289.5 ps FF | 330.1 ps SS, 259.3 ps TT, 226.9 ps FF | `make clock-check` |
-| Clock skew | within 80 ps | **159.2 ps** at SS, 142.7 ps TT, 136.1 ps FF | **81.3 ps** SS, 66.5 ps TT, 63.5 ps FF | `make clock-check` |
-| Clock-pin slew at TT | at most 60 ps | **172.9 ps** at 168 of 5,784 pins | - (81.6 ps worst at SS) | signoff clocks |
-| Port register skew | 5% of the period | **87.3 ps** at one register (SS) | - | signoff clocks |
-| Data slew | Liberty's 320 ps | **337 ps**, 9 pins | - | signoff electrical |
-| Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | 19 chains of at most 315 flops | `make scan-flush`, `scripts/check_scan.tcl` |
-| Control outputs after reset | known | 9 of 9 known, four-state Icarus | - | `make xreset` |
-| SLVT share | at most 25% | 0.6% (306 of 50,750) | 0.0% placed; the clock tree adds about 800 | `scripts/count_cells.tcl` |
-| No 256x256 macro | none | none in netlist or layout | none in netlist or placement | `scripts/check_macro_views.tcl` |
-| Signals on M1 to M7, power on M8 and M9 | met | met | - | signoff routing |
-| Routing | no violation | 0 router violations, no open or short | **384** when stopped; global route 0 overflow | signoff routing, the router |
-| DRC | no class beyond a stock block's | **133 markers** of M6.W.2 and V7.M7.EN.1 | - | signoff drc |
-| LVS | clean | pass | - | signoff lvs |
-| Static IR drop | 3% per rail | **VSS 17.5%, VDD 7.4%** | VSS 1.88%, VDD 1.34% (new grid on run 08's layout) | signoff ir |
-| Power at TT, workload activity | (figure) | 59.0 mW, of which macros 49.0 mW | - | signoff power |
+| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | 5 cycles | signoff bench |
+| Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | 1.394 | bench run `test=workload` |
+| Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | same | bench run `test=dr03` |
+| Bench on the synthesized and final netlists | pass | 18 of 18 runs | 18 of 18 | signoff gatesim |
+| Coverage | 90% lines and branches | pass | pass | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | pass; one control survivor (below) | pass | signoff mutants |
+| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs | - | `make clock-gates` |
+| Equivalence, RTL to netlist | proved | pass (589 of 18,476 points by random cycles) | **fail** | signoff rtl |
+| Equivalence, synthesized to final netlist | proved | pass | pass | signoff equiv |
+| Instances | about 48,000 | 47,893 placed; 51,279 routed without fill | 47,701; 50,750 | `scripts/count_cells.tcl` |
+| Outline | 1.6:1 at 52% | 51.9% on the floorplan | 51.9% | `scripts/check_floorplan.tcl` |
+| Placement density | under 60% per 5 um bin | **4 of 736 bins** over, worst 63.4% | **10 of 785**, 64.9% | `scripts/placement_picture.py` |
+| Setup at SS, 1,111 ps | met | **-19.2 ps**, 6 endpoints | **-29.6 ps**, 47 | signoff slack |
+| Hold at FF and SS | met | **-5.6 ps** at FF, 3 endpoints | **-5.6 ps**, 1 | signoff slack |
+| Shift mode, 10 ns | met | setup met, hold as in func | same | signoff slack |
+| Clock insertion, every flop and macro pin | at most 350 ps | 343.1 ps SS, 296.6 ps TT, 277.5 ps FF | **410.4 ps** SS | `make clock-check` |
+| Clock skew | within 80 ps | **147.1 ps** SS, 144.6 ps TT, 148.3 ps FF | **159.2 ps** SS | `make clock-check` |
+| Clock-pin slew at TT | at most 60 ps | **96.5 ps** at 24 of 5,770 pins | **172.9 ps** at 168 | signoff clocks |
+| Port register skew | 5% of the period | **82.2 ps** SS, 4 registers | **87.3 ps** | signoff clocks |
+| Data slew | Liberty's 320 ps | **400 ps** at 44 clock buffer inputs | **337 ps** at 9 pins | signoff electrical |
+| Port buffers | every port buffered | pass | **13 missing** | signoff electrical |
+| Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | same | `make scan-flush`, `scripts/check_scan.tcl` |
+| Control outputs after reset | known | 9 of 9 known, four-state Icarus | same | `make xreset` |
+| SLVT share | at most 25% | 2.1% (1,092 of 51,279) | 0.6% | `scripts/count_cells.tcl` |
+| No 256x256 macro | none | none in netlist or layout | none | `scripts/check_macro_views.tcl` |
+| Signals on M1 to M7, power on M8 and M9 | met | met | met | signoff routing |
+| Routing | no violation | 0 router violations, no open or short | 0 | signoff routing, the router |
+| DRC | no class beyond a stock block's | 0 markers judged | **133 markers** | signoff drc |
+| LVS | clean | pass | pass | signoff lvs |
+| Static IR drop | 3% per rail | VSS 2.41%, VDD 1.68% | **VSS 17.5%, VDD 7.4%** | signoff ir |
+| Power at TT, workload activity | (figure) | 58.1 mW, of which macros 49.0 mW | 59.0 mW | signoff power |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
 macro powers of the requirements and 14 assumed bump points on M9
-(`signoff/klamath_mtt.toml`), so they are estimates too.
+(`signoff/klamath_mtt.toml`), so they are estimates too. The flow's own
+routed timing (`make timing-final`) read the same setup and hold figures
+as sign-off on run 12 (-19.2 ps, TNS -51.9 ps; -5.6 ps, TNS -9.9 ps).
 
 ## What is closed and what is open
 
@@ -101,44 +103,34 @@ Closed at this commit:
   synthesis without FSM recoding, scan swap, stitch with port buffers and
   reorder by clock leaf, a buffer tree of its own for `scan_en`, the
   rebalanced floorplan (plan 5.3), pins, the power grid of plan 5.5,
-  placement, the clock tree of plan 4.4 (SLVT, gates at their loads,
-  buffers sized by load, gates and macro taps balanced by arrival),
-  timing repair with the constraints read again, routing, fill and GDS.
-  The flow's final extraction now takes the kit's via resistances.
-- The ECO stage (`make eco`): sign-off's parasitics per corner, padding of
-  the cells it moves, reroute of the changed nets only.
-- Own checks, each shown failing on a bad case: floorplan, scan, supplies,
-  macro views, cell counts, constraints, clock insertion and skew, scan
-  flush, four-state reset, hand-off views, clock gating.
-- On run 11's clock-tree database, sign-off's `rtl` and `equiv` pass
-  (every register has its RTL partner).
+  placement, the clock tree of plan 4.4, timing repair with the
+  constraints read again, routing, fill and GDS.
+- On run 12: static IR drop, DRC, LVS, routing, port buffers, RTL and
+  netlist equivalence, power, scan flush and the four-state reset.
+- The flow's final timing agrees with sign-off's to 0.1 ps.
 - CI: the parts run side by side; a clean clone of commit 7ac40dd passed
-  (`ci: 6 passed, 0 failed`) in 1,112 s with the route of run 11 sharing
-  the machine (run 10: 1,001 s).
+  (`ci: 6 passed, 0 failed`) in 1,112 s.
 
 Open (each in `signoff/pending`):
-- No routed database carries this commit's flow: run 11's detailed route
-  was stopped (RECTONLY markers from clock trunks of 0.048 and 0.064 um,
-  widths that the kit's tables do not allow; now double spacing at the
-  minimum width). Run 12, with that fix, had no RECTONLY marker in its
-  first four route iterations (102 violations left), and had not
-  finished when recorded. Sign-off's slack, clocks, electrical, drc and
-  ir, the routed clock check, scan flush and the four-state reset must be
-  run again on the next routed database. Until then the run 08 figures
-  stand.
-- Clock tree: before routing, skew is 81.3 ps at SS against 80 ps (the
-  registers spread 66.4 ps and the earliest macro tap is 42 ps under the
-  registers' mean); TT and FF pass. Clock-pin slew at TT was not measured
-  at that stage.
-- Power grid: the new grid gave 1.88% and 1.34% on run 08's layout with
-  its grid replaced; its drc and ir on a routed layout are open.
+- Clock tree on the routed layout: one net of bank 0's check_clk branch
+  (16 leaf buffers over 30 by 47 um, 183 um of routed wire) delays its
+  loads by up to 133 ps at SS. It gives the skew of 147 ps, the data slew
+  misses on those 44 buffer inputs, the port skew of the bank 0 splitter
+  registers and the hold misses at scan inputs on that branch. Ten more
+  clock nets have loads over 25 ps of wire delay or 70 ps of slew, which
+  gives the clock-pin slew misses. The tree was balanced on a Steiner
+  estimate of its wires. The ECO stage splits these nets on the routed
+  database (run 13); the clock stage itself still balances on the
+  estimate.
+- Setup at SS: -19.2 ps at 6 endpoints in the miss queue, for the ECO's
+  timing repair.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,
   but the sign-off bench may not bind a probe inside the design, so
   sign-off's mutants check still counts it.
 - Density: 4 of 736 placement bins over 60% (worst 63.4%), DR-07.
-- Sign-off's `rtl` compares 145 macro write-data inputs by random
+- Sign-off's `rtl` compares 589 macro write-data inputs by random
   simulation, not by proof.
 - Shift-mode timing in the flow leaves out registers behind clock gates,
   because OpenSTA passes no edge through an ICG whose SE is held at 1;
@@ -166,14 +158,14 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 | `make lint` | Verilator lint of the RTL |
 | `make model` | Murphi models of the ordering rules (installs `rumur`; outside CI) |
 | `make ci-flow` | Synthesis through placement and the project's flow checks |
-| `make finish` | The flow to the final database and GDS (about two hours on 12 threads) |
-| `make timing-final` | Routed timing of both modes from the flow's own SPEF |
+| `make finish` | The flow to the final database and GDS (run 12: about three hours from the clock tree on 15 threads) |
+| `make timing-final` | Routed timing of both modes from the flow's own SPEF (`TIMING_VARIANT=eco` for the ECO's database) |
 | `make eco` | The repair stage on the routed database, as the `eco` flow variant |
 | `make clock-check` | Clock insertion and skew at SS, TT and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make scan-flush`, `make xreset` | Scan flush and four-state reset on a database's netlist (`SCAN_ODB`) |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty per corner and pin order |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | The whole build, the sign-off command and the own checks on the final database |
+| `make signoff` | The whole build through the ECO stage, the sign-off command and the own checks on the ECO's final database |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the

@@ -145,8 +145,8 @@ on the M9 pins. The netlist has no supply ports.
 5. Supply
 ---------
 
-The block draws 59.0 mW at TT (0.70 V) in the workload of run 08, of
-which the ten SRAM macros take 49.0 mW, so each rail carries 84 mA. The
+The block draws 58.0 mW at TT (0.70 V) in the workload of run 13, of
+which the ten SRAM macros take 49.0 mW, so each rail carries 83 mA. The
 specification allows 3% of static drop, 21 mV a rail, and the drops of the
 top and of the block add.
 
@@ -155,13 +155,15 @@ The block is signed off with the feed model of section 5.5.1 of
 ``signoff/klamath_mtt.toml``. The model is a checkerboard of supply bumps
 at 45.8 um over the block, which gives each net a bump every 64.8 um in x
 and y, and each bump feeds one 1.8 x 1.8 um point on the nearest M9 strap
-of its net. Sign-off's ``ir`` on run 08's routed database with the grid of
-``flow/pdn.tcl`` gives the following drops.
+of its net. Sign-off's ``ir`` gives the following drops with the grid of
+``flow/pdn.tcl``: with the bump model on run 13's final database, and
+with the default feed on run 08's routed database with its grid replaced
+by this one.
 
 =======================================  ===============  ===============
 Feed                                     VSS              VDD
 =======================================  ===============  ===============
-Bump model (``[power]`` sources)         1.88% (13.2 mV)  1.34% (9.4 mV)
+Bump model (``[power]`` sources)         2.21% (15.5 mV)  1.53% (10.7 mV)
 Every M9 pin along its length (default)  0.47% (3.3 mV)   0.43% (3.0 mV)
 =======================================  ===============  ===============
 
@@ -179,20 +181,21 @@ The top must therefore provide the following.
 - Each bump joined through its pad and V9 to at least the M9 strap of its
   net nearest its centre.
 - At most 5 mV (0.7%) of drop from the supply at the bumps to the block's
-  M9 pins, at 84 mA a rail, so that the two levels stay within 3%.
+  M9 pins, at 83 mA a rail, so that the two levels stay within 3%.
 - A top whose bump map is sparser, or offset from the model's, gives its
   bump points to the block so that ``ir`` is run again with them.
 
-6. Views built so far
----------------------
+6. Views of release 1.0
+-----------------------
 
-The target has been run on the final database of run 08 (``6_final.odb``
-and its GDS), which is routed but not signed off: its open items are
-listed in the README and in ``signoff/pending``. The ten views took about
-8 minutes with four threads, and ``make handoff-check`` passed on them
-(664 signal pins in the abstract, the netlist and the pin order). They
-carry that run's clock tree, whose insertion delay at SS (410 ps at the
-latest register) is over the 350 ps target, so a top balanced to them
-must be balanced again when the block is closed. They also carry run 08's grid, whose
-M9 pins are 1.6 um straps at 21.6 um, so the supply pins of section 4
-appear in the views from the next full run.
+Release 1.0 of the views was made by ``make handoff`` from the final
+database of run 13, the ECO round on run 12, which is routed to GDS with
+0 router violations and 0 judged DRC markers but is not signed off. Its
+open items are listed in the README and in ``signoff/pending``: setup at
+SS (-7.2 ps at one endpoint), hold at FF (-4.4 ps at five scan inputs),
+clock-pin slew at TT (62.7 ps at nine pins) and clock skew at SS (97.7
+ps). The views carry that run's clock tree, whose latest register is
+294.1 ps from the clock port at SS, and the supply pins of section 4.
+The ten views took about 11 minutes with two threads, and ``make
+handoff-check`` passed on them (664 signal pins in the abstract, the
+netlist and the pin order).

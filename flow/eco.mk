@@ -1,32 +1,51 @@
 # ============================================================================
-# eco.mk : repair stage on the routed block, eco variant of the flow
+# eco.mk : repair rounds on the routed block, one flow variant a round
 # ============================================================================
 
-ECO_RESULTS     := $(FLOW_BUILD)/results/asap7/klamath_mtt/eco
-ECO_SIGNOFF     := $(BUILD)/signoff/eco_base
+# Round eco starts from the base flow's routed database and splits clock
+# nets with slow routed wires. Round eco2 starts from round eco's database
+# and balances the clock tree. Both then repair slew, setup and hold.
+ECO_ROOT        := $(FLOW_BUILD)/results/asap7/klamath_mtt
+ECO_FROM_eco    := base
+ECO_FROM_eco2   := eco
+ECO_STEPS_eco   := split
+ECO_STEPS_eco2  := balance
+ECO_SCRIPTS     := flow/eco.tcl flow/eco_clock.tcl
 
-# Sign-off's extraction of the base database. By default a slack run of
-# its own makes it; the whole sign-off run's folder serves as well.
-ECO_PARASITICS ?= $(ECO_SIGNOFF)/parasitics
-ECO_ORFS        = $(ORFS) FLOW_VARIANT=eco
+# Sign-off's extraction of a round's starting database. By default a
+# slack run of its own makes it; the whole sign-off run's folder of that
+# database serves as well (ECO_PARASITICS).
+ECO_PARASITICS ?=
 
-.PHONY: eco
+.PHONY: eco eco2
 
-# The base flow's routed database and placement SDC are copied into the
-# eco variant with sign-off's parasitics of that database (its slack run
-# fails on the misses that the ECO is for, so only its SPEF is judged),
-# repaired by flow/eco.tcl, then given the flow's final report and GDS.
 eco: finish
-	mkdir -p $(ECO_RESULTS)
-	if [ "$(ECO_PARASITICS)" = "$(ECO_SIGNOFF)/parasitics" ]; then \
-	  signoff run $(CONFIG) --only slack --out $(ECO_SIGNOFF) || true; \
+	$(MAKE) --no-print-directory $(ECO_ROOT)/eco/6_final.gds
+
+eco2: eco
+	$(MAKE) --no-print-directory $(ECO_ROOT)/eco2/6_final.gds
+
+# The starting database and placement SDC are copied into the round's
+# variant with sign-off's parasitics of that database (its slack run
+# fails on the misses that the round is for, so only its SPEF is judged),
+# repaired by flow/eco.tcl, then given the flow's final report and GDS.
+define eco_round
+$(ECO_ROOT)/$(1)/6_final.gds: $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.gds $(ECO_SCRIPTS)
+	mkdir -p $(ECO_ROOT)/$(1)
+	if [ -z "$(ECO_PARASITICS)" ]; then \
+	  signoff run $(CONFIG) -D results=$(ECO_ROOT)/$(ECO_FROM_$(1)) --only slack --out $(BUILD)/signoff/$(1)_base || true; \
 	fi
-	test $(ECO_PARASITICS)/SS.spef -nt $(FLOW_RESULTS)/6_final.odb
-	test $(ECO_PARASITICS)/FF.spef -nt $(FLOW_RESULTS)/6_final.odb
-	cp $(ECO_PARASITICS)/SS.spef $(ECO_RESULTS)/6_0_base_slow.spef
-	cp $(ECO_PARASITICS)/FF.spef $(ECO_RESULTS)/6_0_base_fast.spef
-	cp $(FLOW_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_base.odb
-	cp $(FLOW_RESULTS)/3_place.sdc  $(ECO_RESULTS)/6_0_base.sdc
-	cp $(FLOW_RESULTS)/1_2_yosys.v  $(ECO_RESULTS)/1_2_yosys.v
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ECO_ORFS) do-6_report do-gds
+	test $(or $(ECO_PARASITICS),$(BUILD)/signoff/$(1)_base/parasitics)/SS.spef -nt $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.odb
+	test $(or $(ECO_PARASITICS),$(BUILD)/signoff/$(1)_base/parasitics)/FF.spef -nt $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.odb
+	cp $(or $(ECO_PARASITICS),$(BUILD)/signoff/$(1)_base/parasitics)/SS.spef $(ECO_ROOT)/$(1)/6_0_base_slow.spef
+	cp $(or $(ECO_PARASITICS),$(BUILD)/signoff/$(1)_base/parasitics)/FF.spef $(ECO_ROOT)/$(1)/6_0_base_fast.spef
+	cp $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.odb $(ECO_ROOT)/$(1)/6_0_base.odb
+	cp $(FLOW_RESULTS)/3_place.sdc $(ECO_ROOT)/$(1)/6_0_base.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_ROOT)/$(1)/1_2_yosys.v
+	KMTT_ECO_STEPS=$(ECO_STEPS_$(1)) $(ORFS) FLOW_VARIANT=$(1) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+$(eval $(call eco_round,eco))
+$(eval $(call eco_round,eco2))

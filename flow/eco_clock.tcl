@@ -1,7 +1,12 @@
 # ============================================================================
-# eco_clock.tcl : clock nets split where their routed wires are slow
+# eco_clock.tcl : clock repairs on the routed tree, by round
 # ============================================================================
 
+set eco_steps $::env(KMTT_ECO_STEPS)
+
+# ----------------------------------------------------------------------------
+# Split
+# ----------------------------------------------------------------------------
 # A clock net whose routed wire delays a load by more than the set limit,
 # or leaves it a slew over the set limit, at the slow corner, gets a
 # BUFx12f at the centre of those loads, which then hang on the new
@@ -31,7 +36,12 @@ proc clock_pin_centre {iterm} {
 
 sta::worst_slack_cmd max
 set splits {}
-foreach net [$block getNets] {
+if {"split" ni $eco_steps} {
+  set split_nets {}
+} else {
+  set split_nets [$block getNets]
+}
+foreach net $split_nets {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -88,3 +98,141 @@ foreach split $splits {
   utl::info FLW 976 "[$net getName]: [llength $far] loads moved to $name"
 }
 utl::info FLW 977 "$count clock nets split"
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# A leaf driver of clk whose sinks all arrive more than the skew goal
+# before the latest sink gets a BUFx4f delay buffer (about 29 ps at the
+# slow corner) ahead of it, if its latest sink then stays a margin below
+# the latest sink of the tree. The skew goal leaves 4 ps of the 80 ps
+# target for the new wires.
+set skew_goal      76.0
+set delay_estimate 29.0
+set delay_margin   3.0
+set delay_master   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+proc clock_sink {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
+}
+
+proc clock_output {inst} {
+  foreach name {GCLK Y} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Leaf drivers below the clk port, each with the sinks on its own net
+proc clock_leaves {} {
+  set leaves {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[clock_sink $iterm]} {
+        lappend sinks $iterm
+        continue
+      }
+      set output [clock_output [$iterm getInst]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {[llength $sinks] && $driver ne "NULL"} {
+      lappend leaves [list [$driver getInst] $sinks]
+    }
+  }
+  return $leaves
+}
+
+if {"balance" in $eco_steps} {
+  sta::worst_slack_cmd max
+  set leaves [clock_leaves]
+  set latest -1e9
+  set earliest 1e9
+  foreach leaf $leaves {
+    foreach sink [lindex $leaf 1] {
+      set arrival [get_property [clock_pin $sink] arrival_max_rise]
+      set latest   [expr {max($latest, $arrival)}]
+      set earliest [expr {min($earliest, $arrival)}]
+    }
+  }
+  utl::info FLW 978 [format "clk before balance: %d leaf drivers, sinks %.1f to %.1f ps at the slow corner" \
+    [llength $leaves] $earliest $latest]
+  set delays 0
+  foreach leaf $leaves {
+    lassign $leaf driver sinks
+    set arrivals [lsort -real [lmap sink $sinks {get_property [clock_pin $sink] arrival_max_rise}]]
+    set low  [lindex $arrivals 0]
+    set high [lindex $arrivals end]
+    if {$low >= $latest - $skew_goal || $high + $delay_estimate > $latest - $delay_margin} {
+      continue
+    }
+    set input  [clock_input $driver]
+    set net    [$input getNet]
+    set name   "clkecodly_[incr delays]"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    lassign [clock_pin_centre $input] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $input connect $output
+    utl::info FLW 979 [format "%s: %d sinks %.1f to %.1f ps, delayed by %s" \
+      [$driver getName] [llength $sinks] $low $high $name]
+  }
+  utl::info FLW 980 "$delays clock leaf drivers delayed"
+
+  # Leaf buffers whose sinks see more than the slew goal at the slow
+  # corner get the next larger size, for the 60 ps limit at TT. They are
+  # resized after the delays, which were chosen on sign-off's parasitics.
+  set slew_goal 55.0
+  set size_steps {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  set resizes {}
+  foreach leaf $leaves {
+    lassign $leaf driver sinks
+    set step [lsearch -exact $size_steps [[$driver getMaster] getName]]
+    if {$step < 0 || $step == [llength $size_steps] - 1} {
+      continue
+    }
+    set slew [tcl::mathfunc::max {*}[lmap sink $sinks {get_property [clock_pin $sink] slew_max_rise}]]
+    if {$slew <= $slew_goal} {
+      continue
+    }
+    set larger [lindex $size_steps [expr {$step + 1}]]
+    utl::info FLW 981 [format "%s: %d sinks up to %.1f ps of slew, %s" [$driver getName] [llength $sinks] $slew $larger]
+    lappend resizes [list $driver $larger]
+  }
+  foreach entry $resizes {
+    lassign $entry driver larger
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+  }
+  utl::info FLW 982 "[llength $resizes] clock leaf buffers resized"
+}

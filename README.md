@@ -10,18 +10,18 @@ answered from its fills while hits continue; a promoter grows runs into
 64 KB entries and a splitter cuts entries around invalidations. The block
 is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
-![Routing layers M2 to M7 of run 12](runs/pictures/2026-12-25_12_layout.png)
+![Routing layers M2 to M7 of run 13](runs/pictures/2026-12-25_13_layout.png)
 
 The block is **not signed off**. Run 12 (flow of commit b9dc917) was
-routed to GDS with 0 router violations, and the whole `signoff run` in
-both modes gave **SIGNOFF FAIL**: 23 checks passed, among them rtl,
-equiv, lvs, routing, power, and ir and drc (which failed only on pending
-rows that nothing fails under any more). Slack, clocks and electrical
-failed. Most of their items come from one clock net of bank 0's check
-branch, whose routed wire delays its 16 loads by up to 133 ps (run 12
-record, section 3). The ECO stage (`make eco`) now splits such clock
-nets on the routed database before its timing repair. Every open item
-stands in `signoff/pending` with its figure and cause.
+routed to GDS with 0 router violations, and run 13 is one round of the
+ECO stage on it (`make eco`, commit c715318). The whole `signoff run` in
+both modes on run 13 gave **SIGNOFF FAIL**: 25 checks passed, among them
+rtl, equiv, lvs, drc, ir, routing, electrical and power, and port skew.
+Three items are left: setup at SS (-7.2 ps at one endpoint), hold at FF
+(-4.4 ps at five scan inputs) and clock-pin slew at TT (62.7 ps at nine
+pins against 60 ps). The own clock check still finds 97.7 ps of skew at
+SS (TT and FF pass). Every open item stands in `signoff/pending` with its
+figure and cause.
 
 ## RTL freeze
 
@@ -42,51 +42,52 @@ synthesis settings, the flow and the ECO stage, not to the RTL.
 ## Targets and results
 
 The table holds the requirements' targets against what was measured on
-run 12 of `runs/` (flow of commit b9dc917 to GDS, then `signoff run
-signoff/klamath_mtt.toml`, whole, both modes, `--record`, and the own
-checks on its final database). Run 08, the first full pass, is in the
-last column for comparison.
+run 13 of `runs/` (the ECO round of commit c715318 on run 12's database,
+then `signoff run signoff/klamath_mtt.toml`, whole, both modes,
+`--record`, and the own checks on its final database). Run 12, the
+routed database before the ECO (flow of commit b9dc917, measured the same
+way), is in the next column.
 
-| Target | Limit | Run 12, routed | Run 08, routed | Source |
+| Target | Limit | Run 13, after ECO | Run 12, routed | Source |
 |---|---|---|---|---|
-| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | 5 cycles | signoff bench |
-| Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | 1.394 | bench run `test=workload` |
+| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | same | signoff bench |
+| Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | same | bench run `test=workload` |
 | Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | same | bench run `test=dr03` |
 | Bench on the synthesized and final netlists | pass | 18 of 18 runs | 18 of 18 | signoff gatesim |
 | Coverage | 90% lines and branches | pass | pass | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | pass; one control survivor (below) | pass | signoff mutants |
-| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs | - | `make clock-gates` |
-| Equivalence, RTL to netlist | proved | pass (589 of 18,476 points by random cycles) | **fail** | signoff rtl |
+| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs (RTL) | same | `make clock-gates` |
+| Equivalence, RTL to netlist | proved | pass (589 of 18,476 points by random cycles) | pass | signoff rtl |
 | Equivalence, synthesized to final netlist | proved | pass | pass | signoff equiv |
-| Instances | about 48,000 | 47,893 placed; 51,279 routed without fill | 47,701; 50,750 | `scripts/count_cells.tcl` |
-| Outline | 1.6:1 at 52% | 51.9% on the floorplan | 51.9% | `scripts/check_floorplan.tcl` |
-| Placement density | under 60% per 5 um bin | **4 of 736 bins** over, worst 63.4% | **10 of 785**, 64.9% | `scripts/placement_picture.py` |
-| Setup at SS, 1,111 ps | met | **-19.2 ps**, 6 endpoints | **-29.6 ps**, 47 | signoff slack |
-| Hold at FF and SS | met | **-5.6 ps** at FF, 3 endpoints | **-5.6 ps**, 1 | signoff slack |
+| Instances | about 48,000 | 47,893 placed; 51,414 routed without fill | 51,279 | `scripts/count_cells.tcl` |
+| Outline | 1.6:1 at 52% | 51.9% on the floorplan | same | `scripts/check_floorplan.tcl` |
+| Placement density | under 60% per 5 um bin | **4 of 736 bins** over, worst 63.4% | same | `scripts/placement_picture.py` |
+| Setup at SS, 1,111 ps | met | **-7.2 ps**, 1 endpoint | **-19.2 ps**, 6 | signoff slack |
+| Hold at FF and SS | met | **-4.4 ps** at FF, 5 endpoints | **-5.6 ps**, 3 | signoff slack |
 | Shift mode, 10 ns | met | setup met, hold as in func | same | signoff slack |
-| Clock insertion, every flop and macro pin | at most 350 ps | 343.1 ps SS, 296.6 ps TT, 277.5 ps FF | **410.4 ps** SS | `make clock-check` |
-| Clock skew | within 80 ps | **147.1 ps** SS, 144.6 ps TT, 148.3 ps FF | **159.2 ps** SS | `make clock-check` |
-| Clock-pin slew at TT | at most 60 ps | **96.5 ps** at 24 of 5,770 pins | **172.9 ps** at 168 | signoff clocks |
-| Port register skew | 5% of the period | **82.2 ps** SS, 4 registers | **87.3 ps** | signoff clocks |
-| Data slew | Liberty's 320 ps | **400 ps** at 44 clock buffer inputs | **337 ps** at 9 pins | signoff electrical |
-| Port buffers | every port buffered | pass | **13 missing** | signoff electrical |
+| Clock insertion, every flop and macro pin | at most 350 ps | 294.1 ps SS, 227.6 ps TT, 193.4 ps FF | 343.1 ps SS | `make clock-check` |
+| Clock skew | within 80 ps | **97.7 ps** SS, 75.4 ps TT, 63.9 ps FF | **147.1 ps** SS | `make clock-check` |
+| Clock-pin slew at TT | at most 60 ps | **62.7 ps** at 9 of 5,770 pins | **96.5 ps** at 24 | signoff clocks |
+| Port register skew | 5% of the period | 24.9 ps SS | **82.2 ps** | signoff clocks |
+| Data slew | Liberty's 320 ps | 291.7 ps at most | **400 ps** at 44 pins | signoff electrical |
+| Port buffers | every port buffered | pass | pass | signoff electrical |
 | Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | same | `make scan-flush`, `scripts/check_scan.tcl` |
 | Control outputs after reset | known | 9 of 9 known, four-state Icarus | same | `make xreset` |
-| SLVT share | at most 25% | 2.1% (1,092 of 51,279) | 0.6% | `scripts/count_cells.tcl` |
+| SLVT share | at most 25% | 2.2% (1,126 of 51,414) | 2.1% | `scripts/count_cells.tcl` |
 | No 256x256 macro | none | none in netlist or layout | none | `scripts/check_macro_views.tcl` |
 | Signals on M1 to M7, power on M8 and M9 | met | met | met | signoff routing |
 | Routing | no violation | 0 router violations, no open or short | 0 | signoff routing, the router |
-| DRC | no class beyond a stock block's | 0 markers judged | **133 markers** | signoff drc |
+| DRC | no class beyond a stock block's | 0 markers judged | 0 | signoff drc |
 | LVS | clean | pass | pass | signoff lvs |
-| Static IR drop | 3% per rail | VSS 2.41%, VDD 1.68% | **VSS 17.5%, VDD 7.4%** | signoff ir |
-| Power at TT, workload activity | (figure) | 58.1 mW, of which macros 49.0 mW | 59.0 mW | signoff power |
+| Static IR drop | 3% per rail | VSS 2.21%, VDD 1.53% | VSS 2.41%, VDD 1.68% | signoff ir |
+| Power at TT, workload activity | (figure) | 58.0 mW, of which macros 49.0 mW | 58.1 mW | signoff power |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
 macro powers of the requirements and 14 assumed bump points on M9
 (`signoff/klamath_mtt.toml`), so they are estimates too. The flow's own
 routed timing (`make timing-final`) read the same setup and hold figures
-as sign-off on run 12 (-19.2 ps, TNS -51.9 ps; -5.6 ps, TNS -9.9 ps).
+as sign-off on both runs (run 13: -7.2 ps and -4.4 ps).
 
 ## What is closed and what is open
 
@@ -105,25 +106,37 @@ Closed at this commit:
   rebalanced floorplan (plan 5.3), pins, the power grid of plan 5.5,
   placement, the clock tree of plan 4.4, timing repair with the
   constraints read again, routing, fill and GDS.
-- On run 12: static IR drop, DRC, LVS, routing, port buffers, RTL and
-  netlist equivalence, power, scan flush and the four-state reset.
-- The flow's final timing agrees with sign-off's to 0.1 ps.
+- The ECO stage (`make eco`, `flow/eco.mk`): sign-off's parasitics of the
+  routed database, clock nets with slow routed wires split, slew, setup
+  and hold repair, padded legalization and a route of the changed nets
+  only, to 0 router violations.
+- On run 13: static IR drop, DRC, LVS, routing, data slew and
+  capacitance, port buffers, port skew, RTL and netlist equivalence,
+  power, scan flush and the four-state reset.
+- The flow's final timing agrees with sign-off's to 0.1 ps (runs 12 and
+  13).
 - CI: the parts run side by side; a clean clone of commit 7ac40dd passed
   (`ci: 6 passed, 0 failed`) in 1,112 s.
 
 Open (each in `signoff/pending`):
-- Clock tree on the routed layout: one net of bank 0's check_clk branch
-  (16 leaf buffers over 30 by 47 um, 183 um of routed wire) delays its
-  loads by up to 133 ps at SS. It gives the skew of 147 ps, the data slew
-  misses on those 44 buffer inputs, the port skew of the bank 0 splitter
-  registers and the hold misses at scan inputs on that branch. Ten more
-  clock nets have loads over 25 ps of wire delay or 70 ps of slew, which
-  gives the clock-pin slew misses. The tree was balanced on a Steiner
-  estimate of its wires. The ECO stage splits these nets on the routed
-  database (run 13); the clock stage itself still balances on the
-  estimate.
-- Setup at SS: -19.2 ps at 6 endpoints in the miss queue, for the ECO's
-  timing repair.
+- Clock skew at SS: 97.7 ps against 80 ps. Bank 1's way 3 data macro
+  (196.3 ps) and the bank 0 check registers on one half of check_clk
+  (207 to 218 ps) arrive early, the miss queue's answer registers late
+  (294.1 ps). TT (75.4 ps) and FF (63.9 ps) pass. The tree was balanced
+  on a Steiner estimate of its wires, and the routed wires of eleven
+  clock nets were much slower (run 12 section 3). The ECO split them; the
+  clock stage itself still balances on the estimate.
+- Clock-pin slew at TT: 62.7 ps at nine registers of bank 0's compute
+  branch against 60 ps.
+- Setup at SS: -7.2 ps at one miss-queue endpoint. Hold at FF: -4.4 ps at
+  five scan inputs. The ECO's repair saw these nets without parasitics on
+  the nets it had changed, so it read them as met.
+- The second ECO round (`make eco2`, `flow/eco_clock.tcl` balance step)
+  delays the early clock leaves by one BUFx4f each (the way 3 data macro
+  of bank 1 and nine leaves of bank 0's check_clk), upsizes the leaf
+  buffer of the nine slow clock pins and repairs again on sign-off's
+  parasitics of run 13. It had not been run to its end at this commit, so
+  `make signoff` still ends at round `eco`.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,
@@ -136,8 +149,16 @@ Open (each in `signoff/pending`):
   because OpenSTA passes no edge through an ICG whose SE is held at 1;
   the sign-off tool times them, and the own clock check holds SE at the
   scan flops instead.
-- The hand-off views (`make handoff`) are run 08's and carry its grid and
-  tree.
+
+## Release 1.0
+
+Release 1.0 hands the block to the NIC top from run 13's final database,
+which is routed but **not signed off** (open items above). `make
+handoff` writes its GDS, LEF abstract, netlist, SPEF, the SDC of both
+modes, a Liberty timing model per corner (one session each) and the pin
+order, and `make handoff-check` passed on them. `doc/integration.rst`
+gives the views, corners, port budgets, pins and the supply feed that the
+top must provide.
 
 ## Building and testing
 
@@ -160,7 +181,8 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 | `make ci-flow` | Synthesis through placement and the project's flow checks |
 | `make finish` | The flow to the final database and GDS (run 12: about three hours from the clock tree on 15 threads) |
 | `make timing-final` | Routed timing of both modes from the flow's own SPEF (`TIMING_VARIANT=eco` for the ECO's database) |
-| `make eco` | The repair stage on the routed database, as the `eco` flow variant |
+| `make eco` | ECO round on the routed database (clock nets with slow wires split, slew, setup and hold), as the `eco` flow variant |
+| `make eco2` | Second ECO round on round `eco`'s database (early clock leaves delayed, slow leaf buffers upsized, then the same repair), as the `eco2` variant |
 | `make clock-check` | Clock insertion and skew at SS, TT and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make scan-flush`, `make xreset` | Scan flush and four-state reset on a database's netlist (`SCAN_ODB`) |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty per corner and pin order |

@@ -25,12 +25,14 @@ eco: finish
 eco2: eco
 	$(MAKE) --no-print-directory $(ECO_ROOT)/eco2/6_final.gds
 
+# A round follows its starting database, not that database's GDS, which
+# the flow's finish step may stream again without a change.
 # The starting database and placement SDC are copied into the round's
 # variant with sign-off's parasitics of that database (its slack run
 # fails on the misses that the round is for, so only its SPEF is judged),
 # repaired by flow/eco.tcl, then given the flow's final report and GDS.
 define eco_round
-$(ECO_ROOT)/$(1)/6_final.gds: $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.gds $(ECO_SCRIPTS)
+$(ECO_ROOT)/$(1)/6_final.gds: $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.odb $(ECO_SCRIPTS)
 	mkdir -p $(ECO_ROOT)/$(1)
 	if [ -z "$(ECO_PARASITICS)" ]; then \
 	  signoff run $(CONFIG) -D results=$(ECO_ROOT)/$(ECO_FROM_$(1)) --only slack --out $(BUILD)/signoff/$(1)_base || true; \

@@ -444,7 +444,27 @@ On run 11's clock-tree database, with the estimate above, the tree
 measured 248.8 to 330.1 ps at SS (mean 291.0 ps), 66.5 ps of skew at TT
 and 63.5 ps at FF. The registers alone spread 66.4 ps at SS, over their
 60 ps budget, so the skew at SS came to 81.3 ps against the limit of
-80 ps. Routed figures are not yet measured.
+80 ps.
+
+4.4.5 Repair on the routed tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed tree of run 12 measured 196.0 to 343.1 ps at SS, a skew of
+147.1 ps. The mean fell by about 40 ps against the estimate, since the
+routed clock wires are faster than M4 with 1.2 times its RC. One net of
+bank 0's check_clk rose by about 100 ps: it runs 183 um to 16 leaf
+buffers and delays them by 106 to 133 ps, where the estimate, which
+follows a Steiner tree without vias, gave a fraction of that. The ECO
+stage therefore repairs the tree on sign-off's parasitics of the routed
+database, in two rounds. The first round gives every clock net whose
+routed wire delays a load by more than 25 ps, or leaves it more than
+70 ps of slew at SS, a BUFx12f at the centre of those loads. The second
+round gives each leaf driver whose sinks all arrive more than 76 ps
+before the latest sink a BUFx4f (about 29 ps at SS) ahead of it, where
+its latest sink then stays 3 ps below the latest of the tree, and gives
+a leaf buffer whose sinks see more than 55 ps of slew at SS the next
+larger size. Run 13 (the first round) measured 196.3 to 294.1 ps at SS,
+97.7 ps of skew at SS, 75.4 ps at TT and 63.9 ps at FF.
 
 5. Floorplan
 ------------

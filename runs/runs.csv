@@ -12,3 +12,4 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 11,2026-12-25,4cc590f,detailed route (stopped: RECTONLY from the clock trunk rule),11.2 (clock tree),,9.9 (clock tree),0 (global route),384 router (stopped),26846,47893,2026-12-25_11_closure_stopped.rst
 12,2026-12-25,b9dc917,GDS and whole sign-off run (FAIL: slack, clocks, electrical),-19.2,-51.9,-5.6,0 (global route),0 router / 0 deck markers,26846,51279,2026-12-25_12_trunk_rule_route.rst
 13,2026-12-25,c715318,ECO round on run 12 and whole sign-off run (FAIL: clocks TT slew; slack open),-7.2,-7.2,-4.4,,0 router / 0 deck markers,26846,51414,2026-12-25_13_eco_clock_split.rst
+14,2026-12-25,b933443,second ECO round on run 13 (stopped: DRT-1231 in the detailed route),,,,,209 router (stopped),26846,,2026-12-25_14_eco2_stopped.rst

@@ -135,8 +135,11 @@ Open (each in `signoff/pending`):
   delays the early clock leaves by one BUFx4f each (the way 3 data macro
   of bank 1 and nine leaves of bank 0's check_clk), upsizes the leaf
   buffer of the nine slow clock pins and repairs again on sign-off's
-  parasitics of run 13. It had not been run to its end at this commit, so
-  `make signoff` still ends at round `eco`.
+  parasitics of run 13. Its first run (run 14) stopped in the detailed
+  route with DRT-1231 (a scan-enable pin without an access point beside
+  a newly legalized cell) after 401 and 209 violations. The script must
+  destroy the wires of such pins' nets and route again; until then
+  `make signoff` ends at round `eco`.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,

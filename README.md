@@ -16,8 +16,9 @@ The block is **not signed off**. Run 12 (flow of commit b9dc917) was
 routed to GDS with 0 router violations, and run 13 is one round of the
 ECO stage on it (`make eco`, commit c715318). The whole `signoff run` in
 both modes on run 13 gave **SIGNOFF FAIL**: 25 checks passed, among them
-rtl, equiv, lvs, drc, ir, routing, electrical and power, and port skew.
-Three items are left: setup at SS (-7.2 ps at one endpoint), hold at FF
+rtl, equiv, lvs, drc, ir, routing and power. Electrical and the port
+skew items of clocks failed only on pending rows that nothing failed
+under any more, and those rows are removed. Three items are left: setup at SS (-7.2 ps at one endpoint), hold at FF
 (-4.4 ps at five scan inputs) and clock-pin slew at TT (62.7 ps at nine
 pins against 60 ps). The own clock check still finds 97.7 ps of skew at
 SS (TT and FF pass). Every open item stands in `signoff/pending` with its

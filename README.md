@@ -117,7 +117,10 @@ Closed at this commit:
 - The flow's final timing agrees with sign-off's to 0.1 ps (runs 12 and
   13).
 - CI: the parts run side by side; a clean clone of commit 7ac40dd passed
-  (`ci: 6 passed, 0 failed`) in 1,112 s.
+  (`ci: 6 passed, 0 failed`) in 1,112 s. A clean clone of commit 604d327
+  passed five parts in 866 s; its sign-off part found its output folder
+  already written by an earlier, stopped attempt on the same path, and
+  passed when run again on its own (`SIGNOFF PARTIAL`, 4 passed, 171 s).
 
 Open (each in `signoff/pending`):
 - Clock skew at SS: 97.7 ps against 80 ps. Bank 1's way 3 data macro

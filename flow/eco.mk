@@ -10,7 +10,14 @@ ECO_FROM_eco    := base
 ECO_FROM_eco2   := eco
 ECO_STEPS_eco   := split
 ECO_STEPS_eco2  := balance
-ECO_SCRIPTS     := flow/eco.tcl flow/eco_clock.tcl
+# Repair margins in ps. Round eco2 holds more, since round eco's repair
+# read +5.2 ps of setup and +5 ps of hold where sign-off then read -7.2 ps
+# and -4.4 ps on the routed nets that the repair had seen without wire.
+ECO_MARGINS_eco  := KMTT_ECO_SETUP_MARGIN=5 KMTT_ECO_HOLD_MARGIN=5
+ECO_MARGINS_eco2 := KMTT_ECO_SETUP_MARGIN=15 KMTT_ECO_HOLD_MARGIN=12
+ECO_SCRIPTS     := flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl
+ECO_ATTEMPTS    := 3
+ECO_LOGS        := $(FLOW_BUILD)/logs/asap7/klamath_mtt
 
 # Sign-off's extraction of a round's starting database. By default a
 # slack run of its own makes it; the whole sign-off run's folder of that
@@ -44,10 +51,28 @@ $(ECO_ROOT)/$(1)/6_final.gds: $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.odb $(ECO_SCR
 	cp $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.odb $(ECO_ROOT)/$(1)/6_0_base.odb
 	cp $(FLOW_RESULTS)/3_place.sdc $(ECO_ROOT)/$(1)/6_0_base.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_ROOT)/$(1)/1_2_yosys.v
-	KMTT_ECO_STEPS=$(ECO_STEPS_$(1)) $(ORFS) FLOW_VARIANT=$(1) run \
+	rm -f $(ECO_ROOT)/$(1)/6_0_eco_pins.txt $(ECO_ROOT)/$(1)/6_1_fill.odb
+	KMTT_ECO_STEPS=$(ECO_STEPS_$(1)) $(ECO_MARGINS_$(1)) $(ORFS) FLOW_VARIANT=$(1) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(MAKE) --no-print-directory ECO_ROUND=$(1) eco-route
 	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
+
+# Detailed route of a round, from its legalized database. An attempt that
+# stops on a pin without an access point (DRT-1231) adds that pin to the
+# round's list, and the next attempt routes its net again as well.
+.PHONY: eco-route
+eco-route:
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  log=$(ECO_LOGS)/$(ECO_ROUND)/6_0_eco_route_$$attempt.log; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_ROUND) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt && exit 0; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then echo "eco-route: attempt $$attempt failed without DRT-1231"; exit 1; fi; \
+	  echo "eco-route: attempt $$attempt stopped at $$pin"; \
+	  printf '%s\n' "$$pin" >> $(ECO_ROOT)/$(ECO_ROUND)/6_0_eco_pins.txt; \
+	done; \
+	echo "eco-route: no route after $(ECO_ATTEMPTS) attempts"; exit 1
 
 $(eval $(call eco_round,eco))
 $(eval $(call eco_round,eco2))

@@ -3,11 +3,11 @@
 # ============================================================================
 
 # Reads the routed database of the base flow (copied as 6_0_base.odb with
-# its parasitics), repairs what sign-off found on it and routes only the
-# nets that changed. The result is written as 6_1_fill.odb of the eco
-# variant, from which the flow's final report and GDS steps run. The
-# placement SDC is read first, since the routed one already holds port
-# delays with reference pins, which OpenSTA cannot replace.
+# its parasitics), repairs what sign-off found on it, legalizes the new and
+# resized cells and destroys the wires of the nets to be routed again. The
+# result is written as 6_0_eco_placed.odb, from which flow/eco_route.tcl
+# routes. The placement SDC is read first, since the routed one already
+# holds port delays with reference pins, which OpenSTA cannot replace.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 set block [ord::get_db_block]
@@ -95,9 +95,15 @@ global_connect
 # Slew, then setup and hold
 # No estimate here: the repair keeps sign-off's parasitics on every net it
 # leaves alone, and estimates only the nets that it changes.
+# The margins cover the wire of the nets that the repair changes, which
+# have no parasitics in this session (run 13: the repair read +5.2 ps of
+# setup and +5 ps of hold, sign-off then -7.2 ps and -4.4 ps).
+set setup_margin [expr {[info exists ::env(KMTT_ECO_SETUP_MARGIN)] ? $::env(KMTT_ECO_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(KMTT_ECO_HOLD_MARGIN)] ? $::env(KMTT_ECO_HOLD_MARGIN) : 5}]
+utl::info FLW 973 "repair margins: setup $setup_margin ps, hold $hold_margin ps"
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -max_buffer_percent 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Only new and resized cells move in legalization
 # Each keeps one free site on either side, so that the router reaches
@@ -126,7 +132,7 @@ foreach inst $locked {
 }
 
 # Wires of the changed nets
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -135,21 +141,62 @@ foreach net [$block getNets] {
   if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
     continue
   }
+  lappend changed $net
+}
+
+# Wires of the signal nets on the neighbours of moved cells
+# A new cell beside a routed flop can leave one of the flop's pins without
+# an access point for a wire that stays (run 14: DRT-1231 on a scan-enable
+# pin beside a hold buffer). Those nets are routed again as well. Clock
+# nets keep their wires, since their delay is balanced on them.
+set neighbour_gap 500
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set neighbours {}
+foreach name $moved {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach other [dict get $rows [$box yMin]] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $neighbour_gap || [$obox xMin] > [$box xMax] + $neighbour_gap} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set neighbours [$net getName] $net
+    }
+  }
+}
+set extra 0
+foreach net $changed {
+  dict unset neighbours [$net getName]
+}
+foreach net [dict values $neighbours] {
+  lappend changed $net
+  incr extra
+}
+foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-utl::info FLW 971 "$changed nets changed and are routed again"
+utl::info FLW 971 "[llength $changed] nets changed and are routed again, $extra of them on neighbours of moved cells"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_placed.sdc

@@ -7,7 +7,7 @@ TOP     := klamath_mtt
 CONFIG  := signoff/$(TOP).toml
 BUILD   := build
 
-.PHONY: all lint sim cases test ci signoff-bench signoff-early signoff signoff-own clean
+.PHONY: all lint sim cases test ci signoff-bench signoff-early signoff signoff-own pictures clean
 
 all: sim
 
@@ -49,6 +49,18 @@ signoff: eco
 	signoff run $(CONFIG) -D results=$(FINAL_RESULTS) --out $(FULL_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
+
+# Layout and clock tree pictures of the final database (for runs/pictures)
+PICTURE_DIR ?= $(BUILD)/pictures
+PYTHON_EXE  ?= python3
+
+pictures:
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_RESULTS)/6_final.gds $(PICTURE_DIR)/layout.png
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) KMTT_ODB=$(FINAL_ODB) \
+	  KMTT_SPEF=$(basename $(FINAL_ODB)).spef KMTT_PNG=$(PICTURE_DIR)/clock_tree.png \
+	  openroad -gui -no_init -no_splash -threads 1 scripts/clock_tree_picture.tcl > $(PICTURE_DIR)/clock_tree.log 2>&1
+	test -s $(PICTURE_DIR)/clock_tree.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration

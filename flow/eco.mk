@@ -51,7 +51,7 @@ $(ECO_ROOT)/$(1)/6_final.gds: $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.odb $(ECO_SCR
 	cp $(ECO_ROOT)/$(ECO_FROM_$(1))/6_final.odb $(ECO_ROOT)/$(1)/6_0_base.odb
 	cp $(FLOW_RESULTS)/3_place.sdc $(ECO_ROOT)/$(1)/6_0_base.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_ROOT)/$(1)/1_2_yosys.v
-	rm -f $(ECO_ROOT)/$(1)/6_0_eco_pins.txt $(ECO_ROOT)/$(1)/6_1_fill.odb
+	rm -f $(ECO_ROOT)/$(1)/6_1_fill.odb
 	KMTT_ECO_STEPS=$(ECO_STEPS_$(1)) $(ECO_MARGINS_$(1)) $(ORFS) FLOW_VARIANT=$(1) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory ECO_ROUND=$(1) eco-route
@@ -60,7 +60,9 @@ endef
 
 # Detailed route of a round, from its legalized database. An attempt that
 # stops on a pin without an access point (DRT-1231) adds that pin to the
-# round's list, and the next attempt routes its net again as well.
+# round's list, and the next attempt routes its net again as well. The
+# list stays in the round's folder, so a later run of the same round
+# routes those nets again from its first attempt.
 .PHONY: eco-route
 eco-route:
 	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \

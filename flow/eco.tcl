@@ -198,5 +198,69 @@ foreach net $changed {
 utl::info FLW 971 "[llength $changed] nets changed and are routed again, $extra of them on neighbours of moved cells"
 global_route -end_incremental
 
+# Guides of local nets
+# The incremental global route gives no guide to a new net whose pins all
+# lie in one global-route cell, and the detailed router leaves a net
+# without guides unrouted and unreported (run 15: four delay buffers'
+# nets, found open by sign-off's lvs). Such a net gets guides on M1 to M3
+# over the cells that hold its pins.
+set tech      [[ord::get_db] getTech]
+set grid      [$block getGCellGrid]
+set grid_x    [$grid getGridX]
+set grid_y    [$grid getGridY]
+set guide_layers {M1 M2 M3}
+
+proc cell_floor {lines value} {
+  set low [lindex $lines 0]
+  foreach line $lines {
+    if {$line > $value} {
+      break
+    }
+    set low $line
+  }
+  return $low
+}
+
+proc cell_ceiling {lines value} {
+  foreach line $lines {
+    if {$line >= $value} {
+      return $line
+    }
+  }
+  return [lindex $lines end]
+}
+
+set local_nets 0
+foreach net $changed {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins < 2 || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set rect [odb::Rect]
+  $rect init [cell_floor $grid_x $x0] [cell_floor $grid_y $y0] [cell_ceiling $grid_x $x1] [cell_ceiling $grid_y $y1]
+  for {set index 0} {$index < [llength $guide_layers]} {incr index} {
+    set layer [$tech findLayer [lindex $guide_layers $index]]
+    set above [$tech findLayer [lindex $guide_layers [expr {min($index + 1, [llength $guide_layers] - 1)}]]]
+    set guide [odb::dbGuide_create $net $layer $above $rect 0]
+    if {$index == 0} {
+      $guide setIsConnectedToTerm 1
+    }
+  }
+  utl::info FLW 985 "[$net getName]: no global-route guide, guides on [join $guide_layers {, }] over [$rect dx] x [$rect dy] nm"
+  incr local_nets
+}
+utl::info FLW 986 "$local_nets local nets given guides"
+
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_placed.sdc

@@ -211,25 +211,73 @@ if {"balance" in $eco_steps} {
   utl::info FLW 980 "$delays clock leaf drivers delayed"
 
   # Leaf buffers whose sinks see more than the slew goal at the slow
-  # corner get the next larger size, for the 60 ps limit at TT. They are
-  # resized after the delays, which were chosen on sign-off's parasitics.
-  set slew_goal 55.0
+  # corner, for the 60 ps limit at TT. Where the sinks lie far from their
+  # driver, the slew is the wire's and a larger driver barely helps (run
+  # 15: BUFx12f to BUFx16f took 62.7 ps to 62.5 ps at TT, over a 30 um
+  # wire). Such a leaf gets a BUFx12f at the centre of its sinks, if its
+  # latest sink then stays a margin below the latest sink of the tree;
+  # a leaf whose sinks lie near it gets the next larger size. Both come
+  # after the delays, which were chosen on sign-off's parasitics.
+  set slew_goal       55.0
+  set far_distance    15000
+  set split_estimate  25.0
   set size_steps {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   set resizes {}
+  set slew_splits {}
   foreach leaf $leaves {
     lassign $leaf driver sinks
     set step [lsearch -exact $size_steps [[$driver getMaster] getName]]
-    if {$step < 0 || $step == [llength $size_steps] - 1} {
+    if {$step < 0} {
       continue
     }
     set slew [tcl::mathfunc::max {*}[lmap sink $sinks {get_property [clock_pin $sink] slew_max_rise}]]
     if {$slew <= $slew_goal} {
       continue
     }
+    set high [tcl::mathfunc::max {*}[lmap sink $sinks {get_property [clock_pin $sink] arrival_max_rise}]]
+    lassign [clock_pin_centre [clock_output $driver]] dx dy
+    set distance 0
+    foreach sink $sinks {
+      lassign [clock_pin_centre $sink] x y
+      set distance [expr {max($distance, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$distance > $far_distance && $high + $split_estimate <= $latest - $delay_margin} {
+      utl::info FLW 983 [format "%s: %d sinks up to %.1f ps of slew, %.1f um away, split" \
+        [$driver getName] [llength $sinks] $slew [expr {$distance / 1000.0}]]
+      lappend slew_splits [list $driver $sinks]
+      continue
+    }
+    if {$step == [llength $size_steps] - 1} {
+      continue
+    }
     set larger [lindex $size_steps [expr {$step + 1}]]
     utl::info FLW 981 [format "%s: %d sinks up to %.1f ps of slew, %s" [$driver getName] [llength $sinks] $slew $larger]
     lappend resizes [list $driver $larger]
   }
+  set count 0
+  foreach entry $slew_splits {
+    lassign $entry driver sinks
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      lassign [clock_pin_centre $sink] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name   "clkecoslw_[incr count]"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[clock_output $driver] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $output
+    }
+  }
+  utl::info FLW 984 "[llength $slew_splits] clock leaves split for slew"
   foreach entry $resizes {
     lassign $entry driver larger
     $driver swapMaster [[ord::get_db] findMaster $larger]

@@ -28,7 +28,8 @@ if {[file exists $pins_file]} {
     set mname [string range $line [expr {$cut + 1}] end]
     set inst  [$block findInst $iname]
     if {$inst eq "NULL"} {
-      utl::error FLW 974 "pin $line: no instance $iname"
+      utl::warn FLW 974 "pin $line: no instance $iname in this round's database, left out"
+      continue
     }
     set iterm [$inst findITerm $mname]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -44,6 +45,25 @@ if {[file exists $pins_file]} {
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Every net with two or more pins must have a wire: the router leaves a
+# net without guides unrouted and does not count it as a violation.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 977 "[llength $unrouted] nets with no wire after the detailed route: [lrange $unrouted 0 9]"
+}
+utl::info FLW 978 "every net with two or more pins has a wire"
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

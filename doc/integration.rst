@@ -15,8 +15,8 @@ strap. ``make handoff`` writes the views from the routed database, and
 1. Views
 --------
 
-``make handoff`` reads ``build/flow/results/asap7/klamath_mtt/base/6_final.odb``
-and the ``6_final.gds`` beside it, and writes the following files to
+``make handoff`` reads ``build/flow/results/asap7/klamath_mtt/eco2/6_final.odb``
+(the database of the last ECO round) and the ``6_final.gds`` beside it, and writes the following files to
 ``build/handoff/views/``. Another database can be named with
 ``HANDOFF_ODB=path``. A routed database (``6_final.odb``) without its GDS
 stops the target. Any other database gives no GDS and, without signal
@@ -93,6 +93,25 @@ the insertion delay at its clock pins (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the top balances the registers that face the
 block against it.
 
+The block's own clock check (``make clock-check``) measured the following
+insertion delays from the clock ports to every flop and macro clock pin
+on run 16's final database with its extracted SPEF, in both modes alike.
+
+==========  ======  ========  =========  ========  =========
+Clock       Corner  Earliest  Mean       Latest    Skew
+==========  ======  ========  =========  ========  =========
+clk         SS      216.0 ps  248.2 ps   294.0 ps  78.1 ps
+clk         TT      165.7 ps  191.8 ps   227.6 ps  61.8 ps
+clk         FF      139.2 ps  162.6 ps   193.4 ps  54.2 ps
+ring_clk    SS       57.7 ps   60.8 ps    63.3 ps   5.6 ps
+ring_clk    TT       43.7 ps   46.8 ps    49.1 ps   5.4 ps
+ring_clk    FF       35.9 ps   39.1 ps    41.4 ps   5.5 ps
+==========  ======  ========  =========  ========  =========
+
+The port budgets below count from the mean arrival, so the top's
+registers that face the block are balanced to the mean of each corner,
+and the block's own spread (the skew column) is inside its budgets.
+
 The block's constraints assume the following delays outside the block,
 counted from the mean clock arrival at the block's registers, with a
 ``BUFx4_ASAP7_75t_L`` driving each input and 8 fF on each output.
@@ -145,7 +164,7 @@ on the M9 pins. The netlist has no supply ports.
 5. Supply
 ---------
 
-The block draws 58.0 mW at TT (0.70 V) in the workload of run 13, of
+The block draws 58.0 mW at TT (0.70 V) in the workload of run 16, of
 which the ten SRAM macros take 49.0 mW, so each rail carries 83 mA. The
 specification allows 3% of static drop, 21 mV a rail, and the drops of the
 top and of the block add.
@@ -156,7 +175,7 @@ The block is signed off with the feed model of section 5.5.1 of
 at 45.8 um over the block, which gives each net a bump every 64.8 um in x
 and y, and each bump feeds one 1.8 x 1.8 um point on the nearest M9 strap
 of its net. Sign-off's ``ir`` gives the following drops with the grid of
-``flow/pdn.tcl``: with the bump model on run 13's final database, and
+``flow/pdn.tcl``: with the bump model on run 16's final database, and
 with the default feed on run 08's routed database with its grid replaced
 by this one.
 
@@ -189,13 +208,9 @@ The top must therefore provide the following.
 -----------------------
 
 Release 1.0 of the views was made by ``make handoff`` from the final
-database of run 13, the ECO round on run 12, which is routed to GDS with
-0 router violations and 0 judged DRC markers but is not signed off. Its
-open items are listed in the README and in ``signoff/pending``: setup at
-SS (-7.2 ps at one endpoint), hold at FF (-4.4 ps at five scan inputs),
-clock-pin slew at TT (62.7 ps at nine pins) and clock skew at SS (97.7
-ps). The views carry that run's clock tree, whose latest register is
-294.1 ps from the clock port at SS, and the supply pins of section 4.
-The ten views took about 11 minutes with two threads, and ``make
-handoff-check`` passed on them (664 signal pins in the abstract, the
-netlist and the pin order).
+database of run 16, round ``eco2`` of the ECO stage on run 13's database,
+which is routed to GDS with 0 router violations and 0 judged DRC markers.
+The whole ``signoff run`` in both modes passed every check on it, and the
+release run's verdict is given in the README. The views carry that run's
+clock tree (section 3) and the supply pins of section 4. ``make
+handoff-check`` passed on them (HANDOFF_FIGURES).

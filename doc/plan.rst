@@ -461,10 +461,20 @@ routed wire delays a load by more than 25 ps, or leaves it more than
 70 ps of slew at SS, a BUFx12f at the centre of those loads. The second
 round gives each leaf driver whose sinks all arrive more than 76 ps
 before the latest sink a BUFx4f (about 29 ps at SS) ahead of it, where
-its latest sink then stays 3 ps below the latest of the tree, and gives
-a leaf buffer whose sinks see more than 55 ps of slew at SS the next
-larger size. Run 13 (the first round) measured 196.3 to 294.1 ps at SS,
-97.7 ps of skew at SS, 75.4 ps at TT and 63.9 ps at FF.
+its latest sink then stays 3 ps below the latest of the tree. A leaf
+whose sinks see more than 55 ps of slew at SS gets a BUFx12f at the
+centre of its sinks where they lie over 15 um from it, else the next
+larger size; a larger driver alone took one such leaf from 62.7 to
+62.5 ps at TT (run 15), since the slew is the 33 um wire's. Run 13 (the
+first round) measured 196.3 to 294.1 ps at SS, 97.7 ps of skew at SS,
+75.4 ps at TT and 63.9 ps at FF. Run 16 (the second round) measured
+216.0 to 294.0 ps at SS, 78.1 ps of skew at SS, 61.8 ps at TT and
+54.2 ps at FF, and 51.3 ps of clock-pin slew at TT.
+
+The repair on the routed tree is a correction. A later build moves it
+into the clock stage: balance the leaves on wires routed like the
+router's (layer, vias, detours), or split long leaf nets at the tree
+step, so that the routed tree meets 80 ps without the ECO rounds.
 
 5. Floorplan
 ------------

@@ -10,19 +10,20 @@ answered from its fills while hits continue; a promoter grows runs into
 64 KB entries and a splitter cuts entries around invalidations. The block
 is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
-![Routing layers M2 to M7 of run 13](runs/pictures/2026-12-25_13_layout.png)
+![Routing layers M2 to M7 of run 16](runs/pictures/2026-12-26_16_layout.png)
 
-The block is **not signed off**. Run 12 (flow of commit b9dc917) was
-routed to GDS with 0 router violations, and run 13 is one round of the
-ECO stage on it (`make eco`, commit c715318). The whole `signoff run` in
-both modes on run 13 gave **SIGNOFF FAIL**: 25 checks passed, among them
-rtl, equiv, lvs, drc, ir, routing and power. Electrical and the port
-skew items of clocks failed only on pending rows that nothing failed
-under any more, and those rows are removed. Three items are left: setup at SS (-7.2 ps at one endpoint), hold at FF
-(-4.4 ps at five scan inputs) and clock-pin slew at TT (62.7 ps at nine
-pins against 60 ps). The own clock check still finds 97.7 ps of skew at
-SS (TT and FF pass). Every open item stands in `signoff/pending` with its
-figure and cause.
+Run 16 is the block's final database: run 12 (flow of commit b9dc917,
+routed to GDS with 0 router violations), then two rounds of the ECO stage
+on it, round `eco` (run 13, commit c715318) and round `eco2` (run 16,
+commit 13bab18). The whole `signoff run` in both modes on run 16 passed
+every check; its only failures were the pending rows of run 13, under
+which nothing failed any more, and those rows were removed. The release
+run on the same database is given in "Release 1.0" below. The own checks
+(`make clock-check`, `make scan-flush`, `make xreset`) pass on it. Still
+open: placement density (DR-07, 4 of 736 bins over 60%), one control
+mutant that sign-off counts as a survivor, and a build of `make signoff`
+from a clean checkout, which was not run (about seven hours on this
+machine).
 
 ## RTL freeze
 
@@ -43,52 +44,51 @@ synthesis settings, the flow and the ECO stage, not to the RTL.
 ## Targets and results
 
 The table holds the requirements' targets against what was measured on
-run 13 of `runs/` (the ECO round of commit c715318 on run 12's database,
+run 16 of `runs/` (round `eco2` of commit 13bab18 on run 13's database,
 then `signoff run signoff/klamath_mtt.toml`, whole, both modes,
-`--record`, and the own checks on its final database). Run 12, the
-routed database before the ECO (flow of commit b9dc917, measured the same
-way), is in the next column.
+`--record`, and the own checks on its final database). Run 13, the first
+ECO round, measured the same way, is in the next column.
 
-| Target | Limit | Run 13, after ECO | Run 12, routed | Source |
+| Target | Limit | Run 16, round eco2 | Run 13, round eco | Source |
 |---|---|---|---|---|
 | Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | same | signoff bench |
 | Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | same | bench run `test=workload` |
 | Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | same | bench run `test=dr03` |
 | Bench on the synthesized and final netlists | pass | 18 of 18 runs | 18 of 18 | signoff gatesim |
 | Coverage | 90% lines and branches | pass | pass | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 control | pass; one control survivor (below) | pass | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control, one survivor (below) | pass | signoff mutants |
 | Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs (RTL) | same | `make clock-gates` |
-| Equivalence, RTL to netlist | proved | pass (589 of 18,476 points by random cycles) | pass | signoff rtl |
+| Equivalence, RTL to netlist | proved | pass (5,725 of 5,815 register next states and 869 of 878 macro inputs proved, the rest by random runs) | pass | signoff rtl |
 | Equivalence, synthesized to final netlist | proved | pass | pass | signoff equiv |
-| Instances | about 48,000 | 47,893 placed; 51,414 routed without fill | 51,279 | `scripts/count_cells.tcl` |
+| Instances | about 48,000 | 47,893 placed; 51,608 routed without fill | 51,414 routed | `scripts/count_cells.tcl` |
 | Outline | 1.6:1 at 52% | 51.9% on the floorplan | same | `scripts/check_floorplan.tcl` |
 | Placement density | under 60% per 5 um bin | **4 of 736 bins** over, worst 63.4% | same | `scripts/placement_picture.py` |
-| Setup at SS, 1,111 ps | met | **-7.2 ps**, 1 endpoint | **-19.2 ps**, 6 | signoff slack |
-| Hold at FF and SS | met | **-4.4 ps** at FF, 5 endpoints | **-5.6 ps**, 3 | signoff slack |
-| Shift mode, 10 ns | met | setup met, hold as in func | same | signoff slack |
-| Clock insertion, every flop and macro pin | at most 350 ps | 294.1 ps SS, 227.6 ps TT, 193.4 ps FF | 343.1 ps SS | `make clock-check` |
-| Clock skew | within 80 ps | **97.7 ps** SS, 75.4 ps TT, 63.9 ps FF | **147.1 ps** SS | `make clock-check` |
-| Clock-pin slew at TT | at most 60 ps | **62.7 ps** at 9 of 5,770 pins | **96.5 ps** at 24 | signoff clocks |
-| Port register skew | 5% of the period | 24.9 ps SS | **82.2 ps** | signoff clocks |
-| Data slew | Liberty's 320 ps | 291.7 ps at most | **400 ps** at 44 pins | signoff electrical |
+| Setup at SS, 1,111 ps | met | +7.0 ps | **-7.2 ps**, 1 endpoint | signoff slack |
+| Hold at FF and SS | met | +10.3 ps at FF, +31.2 ps at SS | **-4.4 ps** at FF, 5 endpoints | signoff slack |
+| Shift mode, 10 ns | met | met | setup met, hold as in func | signoff slack |
+| Clock insertion, every flop and macro pin | at most 350 ps | 294.0 ps SS, 227.6 ps TT, 193.4 ps FF | 294.1 ps SS | `make clock-check` |
+| Clock skew | within 80 ps | 78.1 ps SS, 61.8 ps TT, 54.2 ps FF | **97.7 ps** SS | `make clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 51.3 ps | **62.7 ps** at 9 pins | signoff clocks |
+| Port register skew | 5% of the period | 24.5 ps SS | 24.9 ps | signoff clocks |
+| Data slew | Liberty's 320 ps | 291.6 ps at most | 291.7 ps | signoff electrical |
 | Port buffers | every port buffered | pass | pass | signoff electrical |
 | Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | same | `make scan-flush`, `scripts/check_scan.tcl` |
 | Control outputs after reset | known | 9 of 9 known, four-state Icarus | same | `make xreset` |
-| SLVT share | at most 25% | 2.2% (1,126 of 51,414) | 2.1% | `scripts/count_cells.tcl` |
+| SLVT share | at most 25% | 2.2% (1,160 of 51,598) | 2.2% | `scripts/count_cells.tcl` |
 | No 256x256 macro | none | none in netlist or layout | none | `scripts/check_macro_views.tcl` |
 | Signals on M1 to M7, power on M8 and M9 | met | met | met | signoff routing |
 | Routing | no violation | 0 router violations, no open or short | 0 | signoff routing, the router |
 | DRC | no class beyond a stock block's | 0 markers judged | 0 | signoff drc |
 | LVS | clean | pass | pass | signoff lvs |
-| Static IR drop | 3% per rail | VSS 2.21%, VDD 1.53% | VSS 2.41%, VDD 1.68% | signoff ir |
-| Power at TT, workload activity | (figure) | 58.0 mW, of which macros 49.0 mW | 58.1 mW | signoff power |
+| Static IR drop | 3% per rail | VSS 2.21%, VDD 1.53% | same | signoff ir |
+| Power at TT, workload activity | (figure) | 58.0 mW, of which macros 49.0 mW | 58.0 mW | signoff power |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
 macro powers of the requirements and 14 assumed bump points on M9
 (`signoff/klamath_mtt.toml`), so they are estimates too. The flow's own
-routed timing (`make timing-final`) read the same setup and hold figures
-as sign-off on both runs (run 13: -7.2 ps and -4.4 ps).
+routed timing (`make timing-final TIMING_VARIANT=eco2`) read the same
+setup and hold figures as sign-off (run 16: +7.0 ps and +10.3 ps).
 
 ## What is closed and what is open
 
@@ -107,55 +107,44 @@ Closed at this commit:
   rebalanced floorplan (plan 5.3), pins, the power grid of plan 5.5,
   placement, the clock tree of plan 4.4, timing repair with the
   constraints read again, routing, fill and GDS.
-- The ECO stage (`make eco`, `flow/eco.mk`): sign-off's parasitics of the
-  routed database, clock nets with slow routed wires split, slew, setup
-  and hold repair, padded legalization and a route of the changed nets
-  only, to 0 router violations.
-- On run 13: static IR drop, DRC, LVS, routing, data slew and
-  capacitance, port buffers, port skew, RTL and netlist equivalence,
-  power, scan flush and the four-state reset.
-- The flow's final timing agrees with sign-off's to 0.1 ps (runs 12 and
-  13).
-- CI: the parts run side by side; a clean clone of commit 7ac40dd passed
-  (`ci: 6 passed, 0 failed`) in 1,112 s. A clean clone of commit 604d327
-  passed five parts in 866 s; its sign-off part found its output folder
-  already written by an earlier, stopped attempt on the same path, and
-  passed when run again on its own (`SIGNOFF PARTIAL`, 4 passed, 171 s).
+- The ECO stage (`flow/eco.mk`), two rounds on the routed database, each
+  on sign-off's parasitics of its starting database: round `eco` splits
+  clock nets with slow routed wires; round `eco2` delays early clock
+  leaves and splits a leaf with slow clock pins; both repair slew, setup
+  and hold, legalize with padding, and route the changed nets and the
+  nets beside moved cells. The route is a stage of its own that starts
+  again after DRT-1231 with the failing pin's net routed again, gives
+  guides to nets that the incremental global route left without one, and
+  fails on any net without a wire.
+- On run 16: every check of the sign-off command in both modes; the own
+  clock check at SS, TT and FF in both modes; scan flush; the four-state
+  reset.
+- The flow's final timing agrees with sign-off's to 0.1 ps (runs 12, 13,
+  15 and 16).
+- CI: see "Building and testing" for the last clean-clone run.
 
-Open (each in `signoff/pending`):
-- Clock skew at SS: 97.7 ps against 80 ps. Bank 1's way 3 data macro
-  (196.3 ps) and the bank 0 check registers on one half of check_clk
-  (207 to 218 ps) arrive early, the miss queue's answer registers late
-  (294.1 ps). TT (75.4 ps) and FF (63.9 ps) pass. The tree was balanced
-  on a Steiner estimate of its wires, and the routed wires of eleven
-  clock nets were much slower (run 12 section 3). The ECO split them; the
-  clock stage itself still balances on the estimate.
-- Clock-pin slew at TT: 62.7 ps at nine registers of bank 0's compute
-  branch against 60 ps.
-- Setup at SS: -7.2 ps at one miss-queue endpoint. Hold at FF: -4.4 ps at
-  five scan inputs. The ECO's repair saw these nets without parasitics on
-  the nets it had changed, so it read them as met.
-- The second ECO round (`make eco2`, `flow/eco_clock.tcl` balance step)
-  delays the early clock leaves by one BUFx4f each (the way 3 data macro
-  of bank 1 and nine leaves of bank 0's check_clk), upsizes the leaf
-  buffer of the nine slow clock pins and repairs again on sign-off's
-  parasitics of run 13. Its first run (run 14) stopped in the detailed
-  route with DRT-1231 (a scan-enable pin without an access point beside
-  a newly legalized cell) after 401 and 209 violations. The script must
-  destroy the wires of such pins' nets and route again; until then
-  `make signoff` ends at round `eco`.
+Open:
+- Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07. The
+  bins lie in the channels between macros, where a 5 um bin holds little
+  free area. A fix changes the placement and so needs a new route.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,
   but the sign-off bench may not bind a probe inside the design, so
-  sign-off's mutants check still counts it.
-- Density: 4 of 736 placement bins over 60% (worst 63.4%), DR-07.
-- Sign-off's `rtl` compares 589 macro write-data inputs by random
-  simulation, not by proof.
+  sign-off's mutants check counts it (it passes its bar, 19 of 20).
+- Sign-off's `rtl` proves 5,725 of 5,815 register next states and 869 of
+  878 macro inputs; the rest are compared by 64 random runs of 20,000
+  cycles, not by proof.
 - Shift-mode timing in the flow leaves out registers behind clock gates,
   because OpenSTA passes no edge through an ICG whose SE is held at 1;
   the sign-off tool times them, and the own clock check holds SE at the
   scan flops instead.
+- The clock stage itself balances on a Steiner estimate of its wires;
+  the routed skew is met only after the two ECO rounds. Setup at SS has
+  7.0 ps of margin and skew at SS 1.9 ps.
+- `make signoff` from a clean checkout (flow, both ECO rounds, sign-off)
+  was not run in full. Its first ECO route attempt in round `eco2` is
+  expected to stop on DRT-1231 and the second to route (run 15).
 
 ## Release 1.0
 

@@ -73,6 +73,23 @@ derates aside. The models therefore carry no on-chip variation, and the
 top applies its own derates to the block's arcs. The shift mode has no
 model.
 
+``make handoff-model-check`` holds the SS model to the block: for 23 ports
+of every interface it sets each arc of the model against the block's own
+timing of the same path on the final database at SS, timed as the model
+is written (no driving cells, derates or clock uncertainty; the table's
+first load on an output, an input delay of 0 on an input), with a
+tolerance of 5 ps. ``make handoff-model-check-fail`` shows it flagging a
+setup arc made 50 ps too small. On release 1.0 (run 16) every input arc
+agreed to 0.1 ps, and most clock-to-output arcs were 2.7 to 3.7 ps above
+the block's figure. Three outputs fail: the model's clock-to-output is
+below the block's by 9.9 to 11.8 ps on ``tx_rsp_valid``, 12.6 to 14.9 ps
+on ``miss_valid`` and 7.1 to 8.3 ps on ``inv_done``. On ``tx_rsp_valid``
+the port buffer drives 8.7 ps of wire to the pin, which the model leaves
+out. Only 23 ports were checked, so other outputs may be off as well.
+Until the models are corrected, the top times the block's outputs flat
+with the netlist and SPEF, or adds 15 ps to every clock-to-output arc of
+the models (the figures are in ``runs/2026-12-26_16_model_check.txt``).
+
 3. Clocks and port budgets
 --------------------------
 
@@ -213,4 +230,6 @@ which is routed to GDS with 0 router violations and 0 judged DRC markers.
 The whole ``signoff run`` in both modes passed every check on it, and the
 release run's verdict is given in the README. The views carry that run's
 clock tree (section 3) and the supply pins of section 4. ``make
-handoff-check`` passed on them (HANDOFF_FIGURES).
+handoff-check`` passed on them (664 signal pins in the abstract, the
+netlist and the pin order). ``make handoff-model-check`` fails on three
+outputs (section 2).

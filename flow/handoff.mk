@@ -43,7 +43,7 @@ handoff_run = @echo "handoff: $(1)"; \
     > $(HANDOFF_LOGS)/$(1).log 2>&1 \
   || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 
-.PHONY: handoff handoff-check handoff-check-fail handoff-clean FORCE
+.PHONY: handoff handoff-check handoff-check-fail handoff-model-check handoff-model-check-fail handoff-clean FORCE
 
 # ----------------------------------------------------------------------------
 # Views
@@ -119,6 +119,28 @@ handoff-check-fail:
 	@$(call handoff_case,lef_pin_removed)
 	@$(call handoff_case,lef_pin_wrong_edge)
 	@$(call handoff_case,lib_ring_clk_data)
+
+# The SS timing model against the block's own timing of the same paths
+# (scripts/check_liberty_model.tcl), in a session that loads SS alone.
+handoff_model_run = . $(HANDOFF_ENV) && KMTT_ROOT=$(CURDIR) KMTT_ODB=$(HANDOFF_DB) \
+  KMTT_SPEF=$(HANDOFF_SPEF) KMTT_LIB=$(1)/klamath_mtt_ss.lib \
+  openroad -no_init -no_splash -exit -threads $(HANDOFF_CORES) scripts/check_liberty_model.tcl
+
+handoff-model-check:
+	set -o pipefail; $(call handoff_model_run,$(HANDOFF_VIEWS)) 2>&1 | grep -v -E '^\[WARNING|^read_' | tee $(HANDOFF_LOGS)/model_check.log
+
+# The bad case must be flagged on the damaged arc itself, since the good
+# views may fail on other arcs (see the README).
+handoff-model-check-fail:
+	rm -rf $(HANDOFF_CASES)/model_setup_shifted && mkdir -p $(HANDOFF_CASES)/model_setup_shifted
+	for file in $(HANDOFF_FILES); do ln -s $(HANDOFF_VIEWS)/$$file $(HANDOFF_CASES)/model_setup_shifted/$$file; done
+	KMTT_VIEWS=$(HANDOFF_CASES)/model_setup_shifted tclsh tests/cases/flow/handoff_model_setup_shifted.tcl
+	if $(call handoff_model_run,$(HANDOFF_CASES)/model_setup_shifted) > $(HANDOFF_CASES)/model_setup_shifted.log 2>&1; then \
+	  echo "model_setup_shifted: the check passed a bad input"; exit 1; \
+	fi
+	grep -E '^tx_rsp_ready +setup to clk .*FAIL' $(HANDOFF_CASES)/model_setup_shifted.log || \
+	  { echo "model_setup_shifted: the damaged arc was not flagged"; exit 1; }
+	@echo "model_setup_shifted: failed as it should, on the damaged arc"
 
 handoff-clean:
 	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_BUILD)/db $(HANDOFF_LOGS) $(HANDOFF_CASES) \

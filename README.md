@@ -20,10 +20,11 @@ every check; its only failures were the pending rows of run 13, under
 which nothing failed any more, and those rows were removed. The release
 run on the same database is given in "Release 1.0" below. The own checks
 (`make clock-check`, `make scan-flush`, `make xreset`) pass on it. Still
-open: placement density (DR-07, 4 of 736 bins over 60%), one control
-mutant that sign-off counts as a survivor, and a build of `make signoff`
-from a clean checkout, which was not run (about seven hours on this
-machine).
+open: the SS timing model's clock-to-output on three outputs (up to
+14.9 ps below the block's timing, `make handoff-model-check`), placement
+density (DR-07, 4 of 736 bins over 60%), one control mutant that
+sign-off counts as a survivor, and a build of `make signoff` from a
+clean checkout, which was not run (about seven hours on this machine).
 
 ## RTL freeze
 
@@ -82,6 +83,7 @@ ECO round, measured the same way, is in the next column.
 | LVS | clean | pass | pass | signoff lvs |
 | Static IR drop | 3% per rail | VSS 2.21%, VDD 1.53% | same | signoff ir |
 | Power at TT, workload activity | (figure) | 58.0 mW, of which macros 49.0 mW | 58.0 mW | signoff power |
+| Timing model against the block, SS | within 5 ps | **6 of 46 arcs over**, up to 14.9 ps (3 outputs) | not run | `make handoff-model-check` |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
@@ -124,6 +126,11 @@ Closed at this commit:
 - CI: see "Building and testing" for the last clean-clone run.
 
 Open:
+- The SS timing model's clock-to-output is 7.1 to 14.9 ps below the
+  block's own timing on three outputs (`tx_rsp_valid`, `miss_valid`,
+  `inv_done`), where the port buffer drives a long wire to the pin
+  (`make handoff-model-check`, run 16). The cause inside the model writer
+  is not found; integration.rst section 2 gives the top's remedy.
 - Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07. The
   bins lie in the channels between macros, where a 5 um bin holds little
   free area. A fix changes the placement and so needs a new route.
@@ -148,13 +155,28 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 hands the block to the NIC top from run 13's final database,
-which is routed but **not signed off** (open items above). `make
-handoff` writes its GDS, LEF abstract, netlist, SPEF, the SDC of both
-modes, a Liberty timing model per corner (one session each) and the pin
-order, and `make handoff-check` passed on them. `doc/integration.rst`
-gives the views, corners, port budgets, pins and the supply feed that the
-top must provide.
+Release 1.0 hands the block to the NIC top from run 16's final database.
+`signoff run signoff/klamath_mtt.toml --release` on that database (round
+`eco2` as built by commit 13bab18 in the working build; configuration of
+commit dcf689e, whose pending list is empty) gave:
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS klamath_mtt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run was made on the working build, not from a clean
+checkout: `make signoff` from a clean checkout (about seven hours here)
+was not run. `make handoff` wrote the block's GDS, LEF abstract, netlist,
+SPEF, the SDC of both modes, a Liberty timing model per corner (one
+session each) and the pin order from run 16's database, and `make
+handoff-check` passed on them (664 signal pins). `make
+handoff-model-check`, which sets the SS model's arcs against the block's
+own timing for 23 ports, **fails on three outputs**: the model's
+clock-to-output is 7.1 to 14.9 ps below the block's on `tx_rsp_valid`,
+`miss_valid` and `inv_done` (every input arc agrees to 0.1 ps;
+`runs/2026-12-26_16_model_check.txt`). `doc/integration.rst` section 2
+says what the top does about it, and gives the views, corners, insertion
+delays, port budgets, pins and the supply feed that the top must
+provide.
 
 ## Building and testing
 
@@ -176,14 +198,16 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 | `make model` | Murphi models of the ordering rules (installs `rumur`; outside CI) |
 | `make ci-flow` | Synthesis through placement and the project's flow checks |
 | `make finish` | The flow to the final database and GDS (run 12: about three hours from the clock tree on 15 threads) |
-| `make timing-final` | Routed timing of both modes from the flow's own SPEF (`TIMING_VARIANT=eco` for the ECO's database) |
+| `make timing-final` | Routed timing of both modes from the flow's own SPEF (`TIMING_VARIANT=eco2` for the last ECO round's database) |
 | `make eco` | ECO round on the routed database (clock nets with slow wires split, slew, setup and hold), as the `eco` flow variant |
-| `make eco2` | Second ECO round on round `eco`'s database (early clock leaves delayed, slow leaf buffers upsized, then the same repair), as the `eco2` variant |
+| `make eco2` | Second ECO round on round `eco`'s database (early clock leaves delayed, a leaf with slow clock pins split, then the same repair), as the `eco2` variant |
 | `make clock-check` | Clock insertion and skew at SS, TT and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make scan-flush`, `make xreset` | Scan flush and four-state reset on a database's netlist (`SCAN_ODB`) |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty per corner and pin order |
+| `make handoff-check`, `make handoff-model-check` | The views' own checks; the SS model's arcs against the block's timing (`-fail` targets show each failing on a damaged copy) |
+| `make pictures` | Layout and clock tree pictures of the final database |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | The whole build through the ECO stage, the sign-off command and the own checks on the ECO's final database |
+| `make signoff` | The whole build through both ECO rounds, the sign-off command and the own checks on round `eco2`'s final database |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the

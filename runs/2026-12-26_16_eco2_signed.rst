@@ -120,9 +120,18 @@ DRC                             0                           0                   
 Instances without fill          51,279                      51,414                      51,608
 ==============================  ==========================  ==========================  ==========================
 
-6. Release run
---------------
+6. Release run and hand-off
+---------------------------
 
-See the README for the verdict of ``signoff run signoff/klamath_mtt.toml
---release`` on this database. It was run on the working build, not from
-a clean checkout.
+``signoff run signoff/klamath_mtt.toml --release`` on the same database,
+with the configuration of commit dcf689e (no pending list), gave::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS klamath_mtt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It ran on the working build, not from a clean checkout. ``make handoff``
+(3 threads) and ``make handoff-check`` passed on run 16's database (664
+signal pins). ``make handoff-model-check`` failed on 6 of 46 arcs: the
+SS model's clock-to-output is 7.1 to 14.9 ps below the block's own
+timing on ``tx_rsp_valid``, ``miss_valid`` and ``inv_done``; every input
+arc agreed to 0.1 ps (``2026-12-26_16_model_check.txt``).

@@ -123,7 +123,10 @@ Closed at this commit:
   reset.
 - The flow's final timing agrees with sign-off's to 0.1 ps (runs 12, 13,
   15 and 16).
-- CI: see "Building and testing" for the last clean-clone run.
+- CI: a clean clone of commit dcf689e passed `.ci/run` (HOME empty,
+  CI=true): `ci: 6 passed, 0 failed` in 861 s (cases 4 s, sign-off
+  function 208 s, flow through placement 709 s, flow checks 148 s, early
+  sign-off 74 s, clock gates 174 s).
 
 Open:
 - The SS timing model's clock-to-output is 7.1 to 14.9 ps below the
@@ -186,7 +189,7 @@ separate cores of a 15-core machine: `signoff` on lock, design, bench,
 coverage and mutants (8 cores); the flow through placement, then the
 project's flow checks and the early sign-off side by side on the placed
 database (6 cores); and the clock-gate check (1 core). Each step's log in
-`build/ci/` gives its time. A clean clone took 16.7 minutes in run 10.
+`build/ci/` gives its time. A clean clone of commit dcf689e took 861 s.
 
 | Command | What it does |
 |---|---|

@@ -18,7 +18,10 @@ on it, round `eco` (run 13, commit c715318) and round `eco2` (run 16,
 commit 13bab18). The whole `signoff run` in both modes on run 16 passed
 every check; its only failures were the pending rows of run 13, under
 which nothing failed any more, and those rows were removed. The release
-run on the same database is given in "Release 1.0" below. The own checks
+run on the same database (`--release`) gave **SIGNOFF PASS** (see
+"Release 1.0"), so run 16's database is signed off by the sign-off
+command; it was built in the working build, not from a clean checkout.
+The own checks
 (`make clock-check`, `make scan-flush`, `make xreset`) pass on it. Still
 open: the SS timing model's clock-to-output on three outputs (up to
 14.9 ps below the block's timing, `make handoff-model-check`), placement

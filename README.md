@@ -138,8 +138,11 @@ Open:
   (`make handoff-model-check`, run 16). The cause inside the model writer
   is not found; integration.rst section 2 gives the top's remedy.
 - Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07. The
-  bins lie in the channels between macros, where a 5 um bin holds little
-  free area. A fix changes the placement and so needs a new route.
+  four bins are wholly free bins in the banks' channels and the
+  inv_queue corner, 10 to 15% over the 0.55 target, where the global
+  placer stops at 10% overflow. A trial at placement with a target of
+  0.52 (run 17) left 1 bin (62.4%) for 2.5% more wire. A fix changes the
+  placement and so needs a new route and both ECO rounds.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,

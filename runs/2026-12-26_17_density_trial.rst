@@ -8,8 +8,10 @@ Run 17: placement density trial (DR-07)
 
 Run 17 is a trial judged at placement only. It reran floorplan and
 placement of the frozen design (commit dcf689e, on a clean clone) as flow
-variant ``dr07`` with ``PLACE_DENSITY=0.52`` on the command line in place
-of the 0.55 of ``flow/config.mk``, on 8 threads. Nothing of it was routed,
+variants ``dr07`` and ``dr07b`` with ``PLACE_DENSITY=0.52`` and ``0.50``
+on the command line in place of the 0.55 of ``flow/config.mk``, on 8
+threads. Placed timing is the flow's ``report_timing.tcl`` at stage
+``3_place``, func mode, slow corner. Nothing of it was routed,
 and the committed flow is unchanged.
 
 1. The cause
@@ -34,21 +36,24 @@ is 0.60 to 0.63.
 2. The trial
 ------------
 
-==============================  ==========================  ==========================
-Figure                          0.55 (run 12, run 16)       0.52 (run 17)
-==============================  ==========================  ==========================
-Bins over 60%                   4, worst 63.4%              1, worst 62.4%
-Legalized HPWL                  331,557 um                  339,976 um (+2.5%)
-==============================  ==========================  ==========================
+==============================  ====================  ====================  ====================
+Figure                          0.55 (run 12, 16)     0.52 (dr07)           0.50 (dr07b)
+==============================  ====================  ====================  ====================
+Bins over 60%                   4, worst 63.4%        1, worst 62.4%        0
+Legalized HPWL                  331,557 um            339,976 um (+2.5%)    342,577 um (+3.3%)
+Placed setup at SS, func        +22.1 ps              +23.4 ps              -65.3 ps
+==============================  ====================  ====================  ====================
 
-The remaining bin is in bank 1's channel (x 172.2 um, y 32.2 um). Timing
-at placement was not measured.
+The bin left at 0.52 is in bank 1's channel (x 172.2 um, y 32.2 um). At
+0.50 no bin is over, but placed setup lost 87 ps; the path was not read.
 
 3. What follows
 ---------------
 
-A target of 0.52 removes three of the four bins. The next floorplan trial
-is a target near 0.50, or a lower stop overflow of the global placer,
-judged at placement and global route with timing, before a new route.
+A target of 0.52 removes three of the four bins at no cost in placed
+setup; 0.50 removes all four but costs 87 ps. The next trial reads the
+0.50 placement's worst path, and tries 0.52 with padding or a lower stop
+overflow of the global placer in bank 1's channel, judged at placement
+and global route with timing, before a new route.
 Any such change rebuilds the routed database and both ECO rounds, so it
 was not taken into this release.

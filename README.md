@@ -140,8 +140,9 @@ Open:
 - Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07. The
   four bins are wholly free bins in the banks' channels and the
   inv_queue corner, 10 to 15% over the 0.55 target, where the global
-  placer stops at 10% overflow. A trial at placement with a target of
-  0.52 (run 17) left 1 bin (62.4%) for 2.5% more wire. A fix changes the
+  placer stops at 10% overflow. Trials at placement (run 17): a target
+  of 0.52 left 1 bin (62.4%) at the same placed setup (+23.4 ps against
+  +22.1 ps); 0.50 left none but placed setup fell to -65.3 ps. A fix changes the
   placement and so needs a new route and both ECO rounds.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no

@@ -126,10 +126,10 @@ Closed at this commit:
   reset.
 - The flow's final timing agrees with sign-off's to 0.1 ps (runs 12, 13,
   15 and 16).
-- CI: a clean clone of commit dcf689e passed `.ci/run` (HOME empty,
-  CI=true): `ci: 6 passed, 0 failed` in 861 s (cases 4 s, sign-off
-  function 208 s, flow through placement 709 s, flow checks 148 s, early
-  sign-off 74 s, clock gates 174 s).
+- CI: clean clones of commits dcf689e and fd1b057 passed `.ci/run`
+  (HOME empty, CI=true): `ci: 6 passed, 0 failed` in 861 s and 846 s
+  (fd1b057: cases 3 s, sign-off function 195 s, flow through placement
+  707 s, flow checks 135 s, early sign-off 68 s, clock gates 157 s).
 
 Open:
 - The SS timing model's clock-to-output is 7.1 to 14.9 ps below the
@@ -196,7 +196,7 @@ separate cores of a 15-core machine: `signoff` on lock, design, bench,
 coverage and mutants (8 cores); the flow through placement, then the
 project's flow checks and the early sign-off side by side on the placed
 database (6 cores); and the clock-gate check (1 core). Each step's log in
-`build/ci/` gives its time. A clean clone of commit dcf689e took 861 s.
+`build/ci/` gives its time. A clean clone of commit fd1b057 took 846 s.
 
 | Command | What it does |
 |---|---|

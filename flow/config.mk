@@ -129,6 +129,6 @@ KMTT_CONSTRAINTS = $(wildcard $(KMTT_ROOT)/constraints/*.sdc) $(SDC_FILE)
 
 $(KMTT_RESULTS)/1_2_yosys.v:          $(SYNTH_SCRIPT) $(KMTT_CONSTRAINTS)
 $(KMTT_RESULTS)/2_1_floorplan.odb:    $(PRE_FLOORPLAN_TCL)
-$(KMTT_RESULTS)/3_3_place_gp.odb:     $(POST_GLOBAL_PLACE_TCL) $(KMTT_FLOW)/scan_enable_tree.tcl
+$(KMTT_RESULTS)/3_3_place_gp.odb:     $(POST_GLOBAL_PLACE_TCL) $(KMTT_FLOW)/scan_enable_tree.tcl $(KMTT_FLOW)/port_buffers.tcl
 $(KMTT_RESULTS)/3_5_place_dp.odb:     $(POST_DETAIL_PLACE_TCL)
 $(KMTT_RESULTS)/4_1_cts.odb:          $(PRE_CTS_TCL) $(POST_CTS_TCL) $(KMTT_FLOW)/cts_balance.tcl $(KMTT_FLOW)/scan_reorder.tcl $(KMTT_FLOW)/cts_wire_rc.tcl

@@ -102,11 +102,12 @@ damage = KMTT_ODB=$(PLACED_ODB) KMTT_BAD_ODB=$(FLOW_CASES)/$(1).odb $(OPENROAD_C
 
 flow-checks-fail:
 	mkdir -p $(FLOW_CASES)
-	for name in macro_rotated pin_wrong_side keepout_intruder utilization_off chains_joined supply_unconnected slvt_over macro_256x256; do \
+	for name in macro_rotated pin_wrong_side port_buffer_far keepout_intruder utilization_off chains_joined supply_unconnected slvt_over macro_256x256; do \
 	  $(call damage,$$name) || exit 1; \
 	done
 	@$(call expect_fail,macro_rotated,KMTT_ODB=$(FLOW_CASES)/macro_rotated.odb KMTT_STAGE=place KMTT_CONFIG=flow/config.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl)
 	@$(call expect_fail,pin_wrong_side,KMTT_ODB=$(FLOW_CASES)/pin_wrong_side.odb KMTT_STAGE=place KMTT_CONFIG=flow/config.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl)
+	@$(call expect_fail,port_buffer_far,KMTT_ODB=$(FLOW_CASES)/port_buffer_far.odb KMTT_STAGE=place KMTT_CONFIG=flow/config.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl)
 	@$(call expect_fail,keepout_intruder,KMTT_ODB=$(FLOW_CASES)/keepout_intruder.odb KMTT_STAGE=place KMTT_CONFIG=flow/config.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl)
 	@$(call expect_fail,utilization_off,KMTT_ODB=$(FLOW_CASES)/utilization_off.odb KMTT_STAGE=floorplan KMTT_CONFIG=flow/config.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl)
 	@$(call expect_fail,signal_layers,KMTT_ODB=$(PLACED_ODB) KMTT_STAGE=place KMTT_CONFIG=$(CASES)/config_m9.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl)

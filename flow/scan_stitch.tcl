@@ -124,3 +124,6 @@ dict for {chain flops} $chains {
 
 # Scan enable tree
 source $::env(KMTT_FLOW)/scan_enable_tree.tcl
+
+# Port buffers, the scan_out buffers among them, at their pins
+source $::env(KMTT_FLOW)/port_buffers.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl : outline, macros, keep-outs, pin sides, layers
+# check_floorplan.tcl : outline, macros, keep-outs, pins, port buffers, layers
 # ============================================================================
 
 #                     target   tolerance
@@ -8,6 +8,7 @@ set utilization_tol   1.0
 set aspect_ratio      1.6
 set aspect_tol        0.016
 set macro_halo        1.0
+set port_buffer_reach 10.0     ;# um from its pin
 set signal_top_layer  M7
 set supply_layers     {M8 M9}
 
@@ -259,6 +260,43 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "signal pins by side: $sides"
+
+# ----------------------------------------------------------------------------
+# Port buffers at their pins
+# ----------------------------------------------------------------------------
+# A port buffer is the one cell on a port's net. Its distance is measured
+# from its centre to the pin's centre, along x and y.
+if {$::env(KMTT_STAGE) ne "floorplan"} {
+  set buffers 0
+  set far     0
+  set worst   0.0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr buffers
+    set pin      [$bterm getBBox]
+    set box      [$inst getBBox]
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+                           + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $port_buffer_reach} {
+      incr far
+      if {$far <= 5} {
+        fail [format "port buffer %s of %s lies %.1f um from its pin" [$inst getName] [$bterm getName] $distance]
+      }
+    }
+  }
+  puts [format "port buffers: %d, farthest %.1f um from its pin, %d over %.1f um" $buffers $worst $far $port_buffer_reach]
+  if {$far > 5} {
+    fail "$far port buffers in all lie over $port_buffer_reach um from their pins"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Layers: signals on M1 to M7, supply pins on M9, straps on M8 and M9

@@ -76,19 +76,28 @@ model.
 ``make handoff-model-check`` holds the SS model to the block: for 23 ports
 of every interface it sets each arc of the model against the block's own
 timing of the same path on the final database at SS, timed as the model
-is written (no driving cells, derates or clock uncertainty; the table's
-first load on an output, an input delay of 0 on an input), with a
-tolerance of 5 ps. ``make handoff-model-check-fail`` shows it flagging a
-setup arc made 50 ps too small. On release 1.0 (run 16) every input arc
-agreed to 0.1 ps, and most clock-to-output arcs were 2.7 to 3.7 ps above
-the block's figure. Three outputs fail: the model's clock-to-output is
-below the block's by 9.9 to 11.8 ps on ``tx_rsp_valid``, 12.6 to 14.9 ps
-on ``miss_valid`` and 7.1 to 8.3 ps on ``inv_done``. On ``tx_rsp_valid``
-the port buffer drives 8.7 ps of wire to the pin, which the model leaves
-out. Only 23 ports were checked, so other outputs may be off as well.
-Until the models are corrected, the top times the block's outputs flat
-with the netlist and SPEF, or adds 15 ps to every clock-to-output arc of
-the models (the figures are in ``runs/2026-12-26_16_model_check.txt``).
+is written (no driving cells, output loads, derates or clock uncertainty;
+on an output the load of the table's first and fourth index, 1.44 and
+11.52 fF; on an input an input delay of 0), with a tolerance of 5 ps.
+``make handoff-model-check-fail`` shows it flagging a setup arc made 50 ps
+too small.
+
+The models are written without the constraints' 8 fF output load. The
+model writer builds an output arc from the arrival at the pin, less the
+port buffer's delay into the pin's own load, plus its delay into each load
+of the table, so a load left in the arrival is counted twice (the models
+of run 16 were 18 to 22 ps above the block on every output). The wire
+from the port buffer to the pin is not in the table either, so an output
+whose buffer lies far from its pin is optimistic. On run 16's database
+the input arcs agree to 0.1 ps and the outputs with their buffer at the
+pin to 1.6 ps, but four outputs fail: ``tx_rsp_valid``, ``miss_valid``,
+``miss_va_page[10]`` and ``inv_done``, whose buffers lie 38 to 58 um from
+their pins, are 7.8 to 24.0 ps faster in the model than in the block.
+From commit 1b4621a the flow places every port buffer at its pin (the
+placed-design check fails on one over 10 um away), which removes this
+wire; that flow is not yet routed. For a database made before it, the top
+times the block's outputs flat with the netlist and SPEF, or adds 25 ps
+to every clock-to-output arc of the models.
 
 3. Clocks and port budgets
 --------------------------

@@ -122,12 +122,19 @@ handoff-check-fail:
 
 # The SS timing model against the block's own timing of the same paths
 # (scripts/check_liberty_model.tcl), in a session that loads SS alone.
+# Outputs are checked at the table's first load and at its fourth
+# (11.52 fF), above the 8 fF that the constraints give.
+HANDOFF_MODEL_LOADS := 0 3
+
 handoff_model_run = . $(HANDOFF_ENV) && KMTT_ROOT=$(CURDIR) KMTT_ODB=$(HANDOFF_DB) \
-  KMTT_SPEF=$(HANDOFF_SPEF) KMTT_LIB=$(1)/klamath_mtt_ss.lib \
+  KMTT_SPEF=$(HANDOFF_SPEF) KMTT_LIB=$(1)/klamath_mtt_ss.lib KMTT_LOAD_INDEX=$(2) \
   openroad -no_init -no_splash -exit -threads $(HANDOFF_CORES) scripts/check_liberty_model.tcl
 
 handoff-model-check:
-	set -o pipefail; $(call handoff_model_run,$(HANDOFF_VIEWS)) 2>&1 | grep -v -E '^\[WARNING|^read_' | tee $(HANDOFF_LOGS)/model_check.log
+	status=0; for index in $(HANDOFF_MODEL_LOADS); do \
+	  set -o pipefail; ( $(call handoff_model_run,$(HANDOFF_VIEWS),$$index) ) 2>&1 | grep -v -E '^\[WARNING|^read_' \
+	    | tee $(HANDOFF_LOGS)/model_check_$$index.log || status=1; \
+	done; exit $$status
 
 # The bad case must be flagged on the damaged arc itself, since the good
 # views may fail on other arcs (see the README).
@@ -135,7 +142,7 @@ handoff-model-check-fail:
 	rm -rf $(HANDOFF_CASES)/model_setup_shifted && mkdir -p $(HANDOFF_CASES)/model_setup_shifted
 	for file in $(HANDOFF_FILES); do ln -s $(HANDOFF_VIEWS)/$$file $(HANDOFF_CASES)/model_setup_shifted/$$file; done
 	KMTT_VIEWS=$(HANDOFF_CASES)/model_setup_shifted tclsh tests/cases/flow/handoff_model_setup_shifted.tcl
-	if $(call handoff_model_run,$(HANDOFF_CASES)/model_setup_shifted) > $(HANDOFF_CASES)/model_setup_shifted.log 2>&1; then \
+	if $(call handoff_model_run,$(HANDOFF_CASES)/model_setup_shifted,0) > $(HANDOFF_CASES)/model_setup_shifted.log 2>&1; then \
 	  echo "model_setup_shifted: the check passed a bad input"; exit 1; \
 	fi
 	grep -E '^tx_rsp_ready +setup to clk .*FAIL' $(HANDOFF_CASES)/model_setup_shifted.log || \

@@ -17,6 +17,13 @@ foreach corner $corners {
 read_db $::env(KMTT_ODB)
 
 # One extracted SPEF for every corner
-foreach corner $corners {
-  read_spef -corner $corner $::env(KMTT_SPEF)
+# A session that sets port loads reads the SPEF itself afterwards, because
+# the parasitics are reduced with the loads of the moment and keep them.
+proc read_block_spef {} {
+  foreach corner $::env(KMTT_CORNERS) {
+    read_spef -corner $corner $::env(KMTT_SPEF)
+  }
+}
+if {![info exists ::env(KMTT_SPEF_LATER)]} {
+  read_block_spef
 }

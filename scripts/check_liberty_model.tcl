@@ -9,17 +9,22 @@
 # For a few ports of each interface, the arc of the model is set against
 # the block's own timing of the same path at SS:
 #   output   clock-to-output (rising_edge, cell_rise and cell_fall at the
-#            table's first load) against the arrival at the port from the
-#            clock port, with that load on the port;
+#            load of the table's index KMTT_LOAD_INDEX, counted from 0)
+#            against the arrival at the port from the clock port, with
+#            that load on the port;
 #   input    setup_rising and hold_rising (the larger of rise and fall)
 #            against the period less the setup slack and against the
 #            negated hold slack, with an input delay of 0 and no
 #            transition on the port.
 # The block is timed as the model is written (flow/handoff_liberty.tcl):
-# func constraints without driving cells, clocks propagated through the
-# tree, and without derates and clock uncertainty, which the model leaves
-# to the top. A difference over the tolerance fails.
+# func constraints without driving cells and output loads, clocks
+# propagated through the tree, and without derates and clock uncertainty,
+# which the model leaves to the top. A difference over the tolerance fails.
 set tolerance_ps 5.0
+set load_index   0
+if {[info exists ::env(KMTT_LOAD_INDEX)]} {
+  set load_index $::env(KMTT_LOAD_INDEX)
+}
 
 set ports {
   rx_req_valid rx_req_va[12] rx_rsp_ready rx_rsp_valid rx_rsp_pa[20]
@@ -30,10 +35,14 @@ set ports {
   ring_in_valid ring_in_data[3] ring_out_valid ring_out_data[3]
 }
 
-set ::env(KMTT_CORNERS) ss
+# The SPEF is read after the ports' loads are set (flow/handoff_load.tcl).
+set ::env(KMTT_CORNERS)    ss
+set ::env(KMTT_SPEF_LATER) 1
 source $::env(KMTT_ROOT)/flow/handoff_load.tcl
 
 proc set_driving_cell {args} {}
+rename set_load set_port_load
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(KMTT_ROOT)/constraints/klamath_mtt_func.sdc
 set_propagated_clock [all_clocks]
@@ -48,8 +57,12 @@ set handle [open $::env(KMTT_LIB)]
 set lib [read $handle]
 close $handle
 
-proc first_value {text} {
-  if {![regexp {values\("\s*([-0-9.eE+]+)} $text -> value]} {
+proc table_value {text index} {
+  if {![regexp {values\("([^"]*)"} $text -> values]} {
+    return ""
+  }
+  set value [string trim [lindex [split $values ","] $index]]
+  if {![string is double -strict $value]} {
     return ""
   }
   return $value
@@ -77,11 +90,12 @@ proc model_arcs {lib port} {
     set tables {}
     foreach table {cell_rise cell_fall rise_constraint fall_constraint} {
       if {[regexp "${table}\\(\[^)\]*\\)\\s*\\{(\[^\}\]*)\\}" $group -> text]} {
-        dict set tables $table [first_value $text]
+        set index [expr {$table in {cell_rise cell_fall} ? $::load_index : 0}]
+        dict set tables $table [table_value $text $index]
       }
     }
-    if {[regexp {index_1\("\s*([-0-9.eE+]+)} $group -> index]} {
-      dict set tables index $index
+    if {[regexp {index_1\("([^"]*)"} $group -> indices]} {
+      dict set tables index [table_value "values(\"$indices\")" $::load_index]
     }
     lappend arcs [list $related $type $tables]
   }
@@ -89,7 +103,7 @@ proc model_arcs {lib port} {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints of the checked ports, set before the first timing update
+# Constraints of the checked ports, set before the SPEF is read
 # ----------------------------------------------------------------------------
 set checks {}
 set failures 0
@@ -109,7 +123,12 @@ foreach port $ports {
   foreach arc $arcs {
     lassign $arc related type tables
     if {$type eq "rising_edge"} {
-      set_load [dict get $tables index] $object
+      if {[dict get $tables index] eq ""} {
+        puts "model $port: FAIL, the table has no load index $load_index"
+        incr failures
+        continue
+      }
+      set_port_load [dict get $tables index] $object
     } elseif {$type in {setup_rising hold_rising}} {
       set_input_delay 0 -clock [get_clocks $related] $object
       set_input_transition 0 $object
@@ -117,6 +136,7 @@ foreach port $ports {
   }
   lappend checks [list $port $arcs]
 }
+read_block_spef
 
 # ----------------------------------------------------------------------------
 # The block's timing of the same paths
@@ -178,6 +198,7 @@ foreach check $checks {
   }
 }
 
+puts "output loads at the table's index $load_index"
 puts [format "%-18s %-26s %10s %10s %8s" port arc "model ps" "block ps" "diff ps"]
 foreach result $results {
   lassign $result port arc model block

@@ -23,8 +23,8 @@ run on the same database (`--release`) gave **SIGNOFF PASS** (see
 command; it was built in the working build, not from a clean checkout.
 The own checks
 (`make clock-check`, `make scan-flush`, `make xreset`) pass on it. Still
-open: the SS timing model's clock-to-output on three outputs (up to
-14.9 ps below the block's timing, `make handoff-model-check`), placement
+open: the SS timing model's clock-to-output on four outputs (up to
+24.0 ps below the block's timing, `make handoff-model-check`), placement
 density (DR-07, 4 of 736 bins over 60%), one control mutant that
 sign-off counts as a survivor, and a build of `make signoff` from a
 clean checkout, which was not run (about seven hours on this machine).
@@ -86,7 +86,7 @@ ECO round, measured the same way, is in the next column.
 | LVS | clean | pass | pass | signoff lvs |
 | Static IR drop | 3% per rail | VSS 2.21%, VDD 1.53% | same | signoff ir |
 | Power at TT, workload activity | (figure) | 58.0 mW, of which macros 49.0 mW | 58.0 mW | signoff power |
-| Timing model against the block, SS | within 5 ps | **6 of 46 arcs over**, up to 14.9 ps (3 outputs) | not run | `make handoff-model-check` |
+| Timing model against the block, SS | within 5 ps | **8 of 46 arcs over** at each of two loads, up to 24.0 ps (4 outputs) | not run | `make handoff-model-check` |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
@@ -132,11 +132,14 @@ Closed at this commit:
   707 s, flow checks 135 s, early sign-off 68 s, clock gates 157 s).
 
 Open:
-- The SS timing model's clock-to-output is 7.1 to 14.9 ps below the
-  block's own timing on three outputs (`tx_rsp_valid`, `miss_valid`,
-  `inv_done`), where the port buffer drives a long wire to the pin
-  (`make handoff-model-check`, run 16). The cause inside the model writer
-  is not found; integration.rst section 2 gives the top's remedy.
+- The SS timing model's clock-to-output is 7.8 to 24.0 ps below the
+  block's own timing on four outputs (`tx_rsp_valid`, `miss_valid`,
+  `miss_va_page[10]`, `inv_done`) of run 16's database, whose port
+  buffers lie 38 to 58 um from their pins: the model writer leaves the
+  buffer's wire to the pin out of the arc (`make handoff-model-check`,
+  `runs/2026-12-26_16_model_check_loads.txt`, integration.rst section
+  2). The flow places port buffers at their pins from commit 1b4621a,
+  not yet routed.
 - Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07. The
   four bins are wholly free bins in the banks' channels and the
   inv_queue corner, 10 to 15% over the 0.55 target, where the global
@@ -180,10 +183,9 @@ SPEF, the SDC of both modes, a Liberty timing model per corner (one
 session each) and the pin order from run 16's database, and `make
 handoff-check` passed on them (664 signal pins). `make
 handoff-model-check`, which sets the SS model's arcs against the block's
-own timing for 23 ports, **fails on three outputs**: the model's
-clock-to-output is 7.1 to 14.9 ps below the block's on `tx_rsp_valid`,
-`miss_valid` and `inv_done` (every input arc agrees to 0.1 ps;
-`runs/2026-12-26_16_model_check.txt`). `doc/integration.rst` section 2
+own timing for 23 ports, **fails on four outputs** whose port buffers lie
+far from their pins (see Open above; every input arc agrees to 0.1 ps,
+every other output to 1.6 ps). `doc/integration.rst` section 2
 says what the top does about it, and gives the views, corners, insertion
 delays, port budgets, pins and the supply feed that the top must
 provide.

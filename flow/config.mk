@@ -85,6 +85,11 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(KMTT_FLOW)/scan_stitch.tcl
+
+# The wire-length improver after legalization packs cells into the banks'
+# channels, where it left 4 to 6 bins of 5 um over 60% (runs 12, 17, 19);
+# without it the densest bin is 58.9% for 1.4% more wire (run 19).
+export ENABLE_DPO             = 0
 export POST_DETAIL_PLACE_TCL  = $(KMTT_FLOW)/place_finish.tcl
 export HOLD_SLACK_MARGIN      = 10
 

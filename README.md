@@ -140,13 +140,14 @@ Open:
   `runs/2026-12-26_16_model_check_loads.txt`, integration.rst section
   2). The flow places port buffers at their pins from commit 1b4621a,
   not yet routed.
-- Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07. The
-  four bins are wholly free bins in the banks' channels and the
-  inv_queue corner, 10 to 15% over the 0.55 target, where the global
-  placer stops at 10% overflow. Trials at placement (run 17): a target
-  of 0.52 left 1 bin (62.4%) at the same placed setup (+23.4 ps against
-  +22.1 ps); 0.50 left none but placed setup fell to -65.3 ps. A fix changes the
-  placement and so needs a new route and both ECO rounds.
+- Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07, on
+  the released database. The bins fill in the detailed placement step,
+  where the wire-length improver packs cells into the banks' channels
+  (run 19; run 17 blamed the global placer's 10% stop overflow, but a
+  stop at 5% left 4 bins). The flow turns the improver off from the
+  commit after 1b4621a: 0 bins over 60% (worst 58.9%), placed setup
+  +17.6 ps against +24.9 ps, global route without overflow, 1.6% more
+  wire. Not yet routed.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,

@@ -144,8 +144,8 @@ Open:
   the released database. The bins fill in the detailed placement step,
   where the wire-length improver packs cells into the banks' channels
   (run 19; run 17 blamed the global placer's 10% stop overflow, but a
-  stop at 5% left 4 bins). The flow turns the improver off from the
-  commit after 1b4621a: 0 bins over 60% (worst 58.9%), placed setup
+  stop at 5% left 4 bins). The flow turns the improver off from
+  commit 62723e3: 0 bins over 60% (worst 58.9%), placed setup
   +17.6 ps against +24.9 ps, global route without overflow, 1.6% more
   wire. Not yet routed.
 - One mutant survives in the sign-off count: the clock-gate enable of the

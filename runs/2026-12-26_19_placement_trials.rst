@@ -87,7 +87,29 @@ are ``runs/pictures/2026-12-26_19_density_base.png`` and
 placed setup +22.1 ps. Placed hold is repaired after
 the clock tree, as in every run.
 
-3. What follows
+3. Clock tree and global route
+------------------------------
+
+The clean clone of commit 62723e3 that ran ``.ci/run`` (both changes in
+the committed flow, placement on 6 threads: 0 bins over 60%, worst
+58.9%) was taken on through the clock tree and global route on 4
+threads. The following table sets it against run 12, whose flow is the
+one of release 1.0.
+
+==============================  ==========================  ==========================
+Figure at global route          Run 12 (fe66f82's flow)     Run 19 (62723e3)
+==============================  ==========================  ==========================
+Extra iterations for overflow   5                           8
+Overflow after them             0                           0
+Wire length                     514,458 um                  521,263 um (+1.3%)
+Setup after repair, flow's RC   +10.9 ps                    +10.3 ps
+Hold buffers inserted           367                         189
+==============================  ==========================  ==========================
+
+The repair aims 10 ps over each limit, and both end there. Nothing of
+run 19 was routed in detail.
+
+4. What follows
 ---------------
 
 ``flow/config.mk`` sets ``ENABLE_DPO = 0``, and the port buffers are

@@ -126,10 +126,12 @@ Closed at this commit:
   reset.
 - The flow's final timing agrees with sign-off's to 0.1 ps (runs 12, 13,
   15 and 16).
-- CI: clean clones of commits dcf689e and fd1b057 passed `.ci/run`
-  (HOME empty, CI=true): `ci: 6 passed, 0 failed` in 861 s and 846 s
-  (fd1b057: cases 3 s, sign-off function 195 s, flow through placement
-  707 s, flow checks 135 s, early sign-off 68 s, clock gates 157 s).
+- CI: clean clones of commits dcf689e, fd1b057 and 62723e3 passed
+  `.ci/run` (HOME empty, CI=true): `ci: 6 passed, 0 failed` in 861 s,
+  846 s and 1,296 s (fd1b057: cases 3 s, sign-off function 195 s, flow
+  through placement 707 s, flow checks 135 s, early sign-off 68 s, clock
+  gates 157 s; 62723e3 ran beside a 15-thread route, its flow through
+  placement took 1,075 s).
 
 Open:
 - The SS timing model's clock-to-output is 7.8 to 24.0 ps below the

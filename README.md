@@ -27,7 +27,12 @@ open: the SS timing model's clock-to-output on four outputs (up to
 24.0 ps below the block's timing, `make handoff-model-check`), placement
 density (DR-07, 4 of 736 bins over 60%), one control mutant that
 sign-off counts as a survivor, and a build of `make signoff` from a
-clean checkout, which was not run (about seven hours on this machine).
+clean checkout, which was started (run 18) but stopped in the second ECO
+round after six hours. The flow now places port buffers at their pins
+and leaves out the wire-length improver after legalization (commits
+1b4621a and 62723e3), which clear the model check's cause and DR-07 at
+placement and global route (run 19); they are not yet routed, so the
+figures below are those of the released database without them.
 
 ## RTL freeze
 
@@ -165,9 +170,14 @@ Open:
 - The clock stage itself balances on a Steiner estimate of its wires;
   the routed skew is met only after the two ECO rounds. Setup at SS has
   7.0 ps of margin and skew at SS 1.9 ps.
-- `make signoff` from a clean checkout (flow, both ECO rounds, sign-off)
-  was not run in full. Its first ECO route attempt in round `eco2` is
-  expected to stop on DRT-1231 and the second to route (run 15).
+- `make signoff` from a clean checkout has not finished. Run 18 (a clean
+  clone of fe66f82, 15 threads) repeated run 12's route exactly, routed
+  round `eco` (setup -7.7 ps, hold -4.4 ps after it, as run 13), and
+  was stopped after six hours in round `eco2`, whose first route attempt
+  stopped on DRT-1231 as foreseen. The whole build takes about seven and
+  a half hours here with that retry; its folder keeps the base and round
+  `eco` databases, so `make signoff` there goes on from round `eco2`
+  (`runs/2026-12-26_18_release.rst`).
 
 ## Release 1.0
 

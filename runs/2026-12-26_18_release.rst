@@ -9,10 +9,10 @@ Run 18: ``make signoff`` from a clean checkout (stopped in round eco2)
 Run 18 is ``make signoff NUM_CORES=15`` on a fresh clone of commit fe66f82,
 with an empty HOME and its own build folder, started at 03:40 UTC. It
 built the block from RTL to GDS and ran round ``eco``. Round ``eco2``
-stopped its first route attempt on DRT-1231 and was in its second when
-the run was stopped at about 09:40 UTC, after six hours. No sign-off
-figure of its final database exists, and there was no release run. No
-file of the clone was changed.
+stopped its first route attempt on DRT-1231, and the run was stopped at
+09:15 UTC, 5 h 35 min after its start, early in the second attempt. No
+sign-off figure of its final database exists, and there was no release
+run. No file of the clone was changed.
 
 1. The build
 ------------
@@ -61,7 +61,7 @@ and 15, after 1 h 11 min (3,943 and 430 violations)::
     eco-route: attempt 1 stopped at u_bank1/b2_entry\[38\]$_DFF_P_/SE
 
 The second attempt, with that pin's net routed again, started at about
-09:11 UTC and was stopped unfinished.
+09:11 UTC and was stopped in its pin access step at 09:15 UTC.
 
 4. Time and what follows
 ------------------------

@@ -28,7 +28,7 @@ open: the SS timing model's clock-to-output on four outputs (up to
 density (DR-07, 4 of 736 bins over 60%), one control mutant that
 sign-off counts as a survivor, and a build of `make signoff` from a
 clean checkout, which was started (run 18) but stopped in the second ECO
-round after six hours. The flow now places port buffers at their pins
+round after 5 h 35 min. The flow now places port buffers at their pins
 and leaves out the wire-length improver after legalization (commits
 1b4621a and 62723e3), which clear the model check's cause and DR-07 at
 placement and global route (run 19); they are not yet routed, so the
@@ -173,8 +173,8 @@ Open:
 - `make signoff` from a clean checkout has not finished. Run 18 (a clean
   clone of fe66f82, 15 threads) repeated run 12's route exactly, routed
   round `eco` (setup -7.7 ps, hold -4.4 ps after it, as run 13), and
-  was stopped after six hours in round `eco2`, whose first route attempt
-  stopped on DRT-1231 as foreseen. The whole build takes about seven and
+  was stopped after 5 h 35 min in round `eco2`, whose first route
+  attempt had stopped on DRT-1231 as foreseen. The whole build takes about seven and
   a half hours here with that retry; its folder keeps the base and round
   `eco` databases, so `make signoff` there goes on from round `eco2`
   (`runs/2026-12-26_18_release.rst`).

@@ -32,8 +32,8 @@ round after 5 h 35 min. The flow now places port buffers at their pins
 and leaves out the wire-length improver after legalization (commits
 1b4621a and 62723e3). At placement every port buffer then lies within
 4.2 um of its pin, which removes the wire that the model leaves out, and
-no 5 um bin is over 60%, also after the clock tree and global route (run
-19). They are not yet routed, so the figures below are those of the
+no 5 um bin is over 60%; the clock tree and global route that follow end
+without overflow (run 19). They are not yet routed, so the figures below are those of the
 released database without them.
 
 ## RTL freeze

@@ -7,7 +7,7 @@ TOP     := klamath_mtt
 CONFIG  := signoff/$(TOP).toml
 BUILD   := build
 
-.PHONY: all lint sim cases test ci signoff-bench signoff-early signoff signoff-own pictures clean
+.PHONY: all lint sim cases test ci signoff-bench signoff-early signoff signoff-own release pictures clean
 
 all: sim
 
@@ -49,6 +49,14 @@ signoff: eco2
 	signoff run $(CONFIG) -D results=$(FINAL_RESULTS) --out $(FULL_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
+
+# The release run on the final database that make signoff left. It does
+# not rebuild: run it after make signoff in the same folder.
+RELEASE_OUT := $(BUILD)/signoff/release
+
+release:
+	test -f $(FINAL_ODB)
+	signoff run $(CONFIG) -D results=$(FINAL_RESULTS) --release --out $(RELEASE_OUT)
 
 # Layout and clock tree pictures of the final database (for runs/pictures)
 PICTURE_DIR ?= $(BUILD)/pictures

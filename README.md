@@ -235,6 +235,7 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 | `make pictures` | Layout and clock tree pictures of the final database |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | The whole build through both ECO rounds, the sign-off command and the own checks on round `eco2`'s final database |
+| `make release` | `signoff run --release` on the final database that `make signoff` left, into `build/signoff/release` (does not rebuild) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the

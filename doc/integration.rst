@@ -88,11 +88,13 @@ port buffer's delay into the pin's own load, plus its delay into each load
 of the table, so a load left in the arrival is counted twice (the models
 of run 16 were 18 to 22 ps above the block on every output). The wire
 from the port buffer to the pin is not in the table either, so an output
-whose buffer lies far from its pin is optimistic. On run 16's database
-the input arcs agree to 0.1 ps and the outputs with their buffer at the
-pin to 1.6 ps, but four outputs fail: ``tx_rsp_valid``, ``miss_valid``,
+whose buffer lies far from its pin is optimistic. On release 1.0's
+database (run 18; run 16 gave the same) the input arcs agree to 0.0 ps and
+the outputs with their buffer at the pin to 1.6 ps, but four outputs
+fail: ``tx_rsp_valid``, ``miss_valid``,
 ``miss_va_page[10]`` and ``inv_done``, whose buffers lie 38 to 58 um from
-their pins, are 7.8 to 24.0 ps faster in the model than in the block.
+their pins, are 7.8 to 24.0 ps faster in the model than in the block
+(``runs/2026-12-26_18_handoff.txt``).
 From commit 1b4621a the flow places every port buffer at its pin (the
 placed-design check fails on one over 10 um away), which removes this
 wire; that flow is not yet routed. For a database made before it, the top
@@ -121,16 +123,17 @@ block against it.
 
 The block's own clock check (``make clock-check``) measured the following
 insertion delays from the clock ports to every flop and macro clock pin
-on run 16's final database with its extracted SPEF, in both modes alike.
+on release 1.0's final database (run 18) with its extracted SPEF, in both
+modes alike.
 
 ==========  ======  ========  =========  ========  =========
 Clock       Corner  Earliest  Mean       Latest    Skew
 ==========  ======  ========  =========  ========  =========
-clk         SS      216.0 ps  248.2 ps   294.0 ps  78.1 ps
-clk         TT      165.7 ps  191.8 ps   227.6 ps  61.8 ps
-clk         FF      139.2 ps  162.6 ps   193.4 ps  54.2 ps
+clk         SS      215.9 ps  248.1 ps   294.1 ps  78.1 ps
+clk         TT      165.7 ps  191.7 ps   227.6 ps  61.8 ps
+clk         FF      139.2 ps  162.5 ps   193.4 ps  54.2 ps
 ring_clk    SS       57.7 ps   60.8 ps    63.3 ps   5.6 ps
-ring_clk    TT       43.7 ps   46.8 ps    49.1 ps   5.4 ps
+ring_clk    TT       43.7 ps   46.7 ps    49.1 ps   5.4 ps
 ring_clk    FF       35.9 ps   39.1 ps    41.4 ps   5.5 ps
 ==========  ======  ========  =========  ========  =========
 
@@ -190,7 +193,7 @@ on the M9 pins. The netlist has no supply ports.
 5. Supply
 ---------
 
-The block draws 58.0 mW at TT (0.70 V) in the workload of run 16, of
+The block draws 58.0 mW at TT (0.70 V) in the workload of run 18, of
 which the ten SRAM macros take 49.0 mW, so each rail carries 83 mA. The
 specification allows 3% of static drop, 21 mV a rail, and the drops of the
 top and of the block add.
@@ -201,7 +204,8 @@ The block is signed off with the feed model of section 5.5.1 of
 at 45.8 um over the block, which gives each net a bump every 64.8 um in x
 and y, and each bump feeds one 1.8 x 1.8 um point on the nearest M9 strap
 of its net. Sign-off's ``ir`` gives the following drops with the grid of
-``flow/pdn.tcl``: with the bump model on run 16's final database, and
+``flow/pdn.tcl``: with the bump model on run 18's final database (run 16
+the same), and
 with the default feed on run 08's routed database with its grid replaced
 by this one.
 
@@ -233,12 +237,12 @@ The top must therefore provide the following.
 6. Views of release 1.0
 -----------------------
 
-Release 1.0 of the views was made by ``make handoff`` from the final
-database of run 16, round ``eco2`` of the ECO stage on run 13's database,
-which is routed to GDS with 0 router violations and 0 judged DRC markers.
-The whole ``signoff run`` in both modes passed every check on it, and the
-release run's verdict is given in the README. The views carry that run's
-clock tree (section 3) and the supply pins of section 4. ``make
-handoff-check`` passed on them (664 signal pins in the abstract, the
-netlist and the pin order). ``make handoff-model-check`` fails on three
-outputs (section 2).
+Release 1.0 of the views was made by ``make handoff`` (commit e82a21d)
+from the final database of run 18: ``make signoff`` from a clean checkout
+of commit fe66f82, round ``eco2`` of the ECO stage, routed to GDS with 0
+router violations and 0 judged DRC markers. The whole ``signoff run`` in
+both modes and the release run passed every check on it (SIGNOFF PASS;
+the README gives the figures). The views carry that run's clock tree
+(section 3) and the supply pins of section 4. ``make handoff-check``
+passed on them (664 signal pins in the abstract, the netlist and the pin
+order). ``make handoff-model-check`` fails on four outputs (section 2).

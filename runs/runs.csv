@@ -16,5 +16,5 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 15,2026-12-26,28c78ca,second ECO round on run 13 and whole sign-off run (FAIL: 4 open nets; clocks TT slew open),6.8,0.0,10.3,,0 router / 0 deck markers; 4 nets unrouted,26846,,2026-12-26_15_eco2_opens.rst
 16,2026-12-26,13bab18,second ECO round on run 13 and whole sign-off run (every check passes; pending rows of run 13 removed),7.0,0.0,10.3,,0 router / 0 deck markers,26846,51608,2026-12-26_16_eco2_signed.rst
 17,2026-12-26,dcf689e,placement trials PLACE_DENSITY=0.52 and 0.50 (DR-07; not routed),23.4,0.0,,,,26846,,2026-12-26_17_density_trial.rst
-18,2026-12-26,fe66f82,make signoff from a clean checkout: base and round eco routed; stopped in round eco2 (DRT-1231 then second attempt unfinished),-7.7 (round eco),,-4.4 (round eco),,0 router (base and eco),26846,,2026-12-26_18_release.rst
+18,2026-12-26,fe66f82,make signoff from a clean checkout (stopped in round eco2 and started again in the same folder): both ECO rounds and the whole sign-off run (SIGNOFF PASS); own checks pass; release run SIGNOFF PASS; hand-off views (model check fails on 4 outputs),8.3,0.0,10.6,,0 router / 0 deck markers,26846,51602,2026-12-26_18_release.rst
 19,2026-12-26,fe66f82 + 1b4621a,placement and global route trials: port buffers at their pins; ENABLE_DPO=0 (DR-07; not routed),17.6,0.0,-10.6,0 (global route),,26846,,2026-12-26_19_placement_trials.rst

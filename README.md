@@ -10,31 +10,28 @@ answered from its fills while hits continue; a promoter grows runs into
 64 KB entries and a splitter cuts entries around invalidations. The block
 is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
-![Routing layers M2 to M7 of run 16](runs/pictures/2026-12-26_16_layout.png)
+![Routing layers M2 to M7 of run 18, release 1.0](runs/pictures/2026-12-26_18_layout.png)
 
-Run 16 is the block's final database: run 12 (flow of commit b9dc917,
-routed to GDS with 0 router violations), then two rounds of the ECO stage
-on it, round `eco` (run 13, commit c715318) and round `eco2` (run 16,
-commit 13bab18). The whole `signoff run` in both modes on run 16 passed
-every check; its only failures were the pending rows of run 13, under
-which nothing failed any more, and those rows were removed. The release
-run on the same database (`--release`) gave **SIGNOFF PASS** (see
-"Release 1.0"), so run 16's database is signed off by the sign-off
-command; it was built in the working build, not from a clean checkout.
-The own checks
-(`make clock-check`, `make scan-flush`, `make xreset`) pass on it. Still
-open: the SS timing model's clock-to-output on four outputs (up to
-24.0 ps below the block's timing, `make handoff-model-check`), placement
-density (DR-07, 4 of 736 bins over 60%), one control mutant that
-sign-off counts as a survivor, and a build of `make signoff` from a
-clean checkout, which was started (run 18) but stopped in the second ECO
-round after 5 h 35 min. The flow now places port buffers at their pins
-and leaves out the wire-length improver after legalization (commits
-1b4621a and 62723e3). At placement every port buffer then lies within
-4.2 um of its pin, which removes the wire that the model leaves out, and
-no 5 um bin is over 60%; the clock tree and global route that follow end
-without overflow (run 19). They are not yet routed, so the figures below are those of the
-released database without them.
+Release 1.0 is run 18: `make signoff NUM_CORES=15` from a clean checkout
+of commit fe66f82 (empty HOME, its own build folder), which built the
+block from RTL to GDS, ran both rounds of the ECO stage, the whole
+`signoff run` in both modes and the own checks, and ended with **SIGNOFF
+PASS** and every own check of `make signoff` passing (`make
+clock-check`, `make scan-flush`, `make xreset`). The run was stopped once
+in its second ECO round and started again in the same folder, where make
+went on from that round (`runs/2026-12-26_18_release.rst`). The release
+run on its database (`signoff run --release`) gave **SIGNOFF PASS**. The
+hand-off views were made from that database; `make handoff-check`
+passes, and `make handoff-model-check` **fails** on four outputs, whose
+SS model is up to 24.0 ps faster than the block (see "Open").
+
+This commit carries two flow changes that are not in release 1.0: port
+buffers placed at their pins (commit 1b4621a), which removes the cause of
+the model-check miss, and the wire-length improver left out after
+legalization (commit 62723e3), which removes the dense placement bins of
+DR-07. Both were judged at placement and global route (run 19) and are
+not yet routed. A clean build of this flow (run 20) was started and had
+not finished when these figures were written.
 
 ## RTL freeze
 
@@ -54,38 +51,40 @@ synthesis settings, the flow and the ECO stage, not to the RTL.
 
 ## Targets and results
 
-The table holds the requirements' targets against what was measured on
-run 16 of `runs/` (round `eco2` of commit 13bab18 on run 13's database,
-then `signoff run signoff/klamath_mtt.toml`, whole, both modes,
-`--record`, and the own checks on its final database). Run 13, the first
-ECO round, measured the same way, is in the next column.
+The table holds the requirements' targets against release 1.0, run 18 of
+`runs/`: `make signoff` from a clean checkout of commit fe66f82 (round
+`eco2`'s final database, the whole `signoff run` in both modes, the own
+checks), then the release run on the same database and `make handoff`
+with the hand-off checks of commit e82a21d. Run 16, built in the working
+build by earlier commits of the same flow (its base database is run 12's,
+equal to run 18's), is in the next column.
 
-| Target | Limit | Run 16, round eco2 | Run 13, round eco | Source |
+| Target | Limit | Run 18, release 1.0 | Run 16, working build | Source |
 |---|---|---|---|---|
 | Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | same | signoff bench |
 | Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | same | bench run `test=workload` |
 | Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | same | bench run `test=dr03` |
 | Bench on the synthesized and final netlists | pass | 18 of 18 runs | 18 of 18 | signoff gatesim |
-| Coverage | 90% lines and branches | pass | pass | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control, one survivor (below) | pass | signoff mutants |
-| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs (RTL) | same | `make clock-gates` |
-| Equivalence, RTL to netlist | proved | pass (5,725 of 5,815 register next states and 869 of 878 macro inputs proved, the rest by random runs) | pass | signoff rtl |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | pass | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control, one survivor (below) | same | signoff mutants |
+| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs (RTL, unchanged) | same | `make clock-gates` |
+| Equivalence, RTL to netlist | proved | pass (5,242 of 5,815 register next states and 862 of 878 macro inputs proved, the rest by 64 random runs) | pass (5,725 and 869 proved) | signoff rtl |
 | Equivalence, synthesized to final netlist | proved | pass | pass | signoff equiv |
-| Instances | about 48,000 | 47,893 placed; 51,608 routed without fill | 51,414 routed | `scripts/count_cells.tcl` |
+| Instances | about 48,000 | 47,893 placed; 51,602 routed without fill | 47,893; 51,608 | `scripts/count_cells.tcl` |
 | Outline | 1.6:1 at 52% | 51.9% on the floorplan | same | `scripts/check_floorplan.tcl` |
-| Placement density | under 60% per 5 um bin | **4 of 736 bins** over, worst 63.4% | same | `scripts/placement_picture.py` |
-| Setup at SS, 1,111 ps | met | +7.0 ps | **-7.2 ps**, 1 endpoint | signoff slack |
-| Hold at FF and SS | met | +10.3 ps at FF, +31.2 ps at SS | **-4.4 ps** at FF, 5 endpoints | signoff slack |
-| Shift mode, 10 ns | met | met | setup met, hold as in func | signoff slack |
-| Clock insertion, every flop and macro pin | at most 350 ps | 294.0 ps SS, 227.6 ps TT, 193.4 ps FF | 294.1 ps SS | `make clock-check` |
-| Clock skew | within 80 ps | 78.1 ps SS, 61.8 ps TT, 54.2 ps FF | **97.7 ps** SS | `make clock-check` |
-| Clock-pin slew at TT | at most 60 ps | 51.3 ps | **62.7 ps** at 9 pins | signoff clocks |
-| Port register skew | 5% of the period | 24.5 ps SS | 24.9 ps | signoff clocks |
-| Data slew | Liberty's 320 ps | 291.6 ps at most | 291.7 ps | signoff electrical |
+| Placement density | under 60% per 5 um bin | **4 of 736 bins** over, worst 63.4% (placement identical to run 12's) | same | `scripts/placement_picture.py` |
+| Setup at SS, 1,111 ps | met | +8.3 ps | +7.0 ps | signoff slack |
+| Hold at FF and SS | met | +10.6 ps at FF, +31.2 ps at SS | +10.3 ps, +31.2 ps | signoff slack |
+| Shift mode, 10 ns | met | met (setup +5,120 ps at SS) | met | signoff slack |
+| Clock insertion, every flop and macro pin | at most 350 ps | 294.1 ps SS, 227.6 ps TT, 193.4 ps FF | same | `make clock-check` |
+| Clock skew | within 80 ps | 78.1 ps SS, 61.8 ps TT, 54.2 ps FF | same | `make clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 51.3 ps | 51.3 ps | signoff clocks |
+| Port register skew | 5% of the period | 24.6 ps SS | 24.5 ps | signoff clocks |
+| Data slew | Liberty's 320 ps | 291.6 ps at most | 291.6 ps | signoff electrical |
 | Port buffers | every port buffered | pass | pass | signoff electrical |
 | Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | same | `make scan-flush`, `scripts/check_scan.tcl` |
 | Control outputs after reset | known | 9 of 9 known, four-state Icarus | same | `make xreset` |
-| SLVT share | at most 25% | 2.2% (1,160 of 51,598) | 2.2% | `scripts/count_cells.tcl` |
+| SLVT share | at most 25% | 2.2% (1,148 of 51,592) | 2.2% | `scripts/count_cells.tcl` |
 | No 256x256 macro | none | none in netlist or layout | none | `scripts/check_macro_views.tcl` |
 | Signals on M1 to M7, power on M8 and M9 | met | met | met | signoff routing |
 | Routing | no violation | 0 router violations, no open or short | 0 | signoff routing, the router |
@@ -93,14 +92,18 @@ ECO round, measured the same way, is in the next column.
 | LVS | clean | pass | pass | signoff lvs |
 | Static IR drop | 3% per rail | VSS 2.21%, VDD 1.53% | same | signoff ir |
 | Power at TT, workload activity | (figure) | 58.0 mW, of which macros 49.0 mW | 58.0 mW | signoff power |
-| Timing model against the block, SS | within 5 ps | **8 of 46 arcs over** at each of two loads, up to 24.0 ps (4 outputs) | not run | `make handoff-model-check` |
+| Timing model against the block, SS | within 5 ps | **8 of 46 arcs over** at each of two loads, up to 24.0 ps (4 outputs) | same | `make handoff-model-check` |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
 macro powers of the requirements and 14 assumed bump points on M9
 (`signoff/klamath_mtt.toml`), so they are estimates too. The flow's own
 routed timing (`make timing-final TIMING_VARIANT=eco2`) read the same
-setup and hold figures as sign-off (run 16: +7.0 ps and +10.3 ps).
+setup and hold figures as sign-off on run 16 (+7.0 ps and +10.3 ps); it
+was not run on run 18. The sign-off `rtl` check proved fewer register
+next states on run 18 than on run 16 (5,242 against 5,725); its sessions
+ran beside a 15-thread route, and it passed in both through its random
+runs.
 
 ## What is closed and what is open
 
@@ -128,9 +131,13 @@ Closed at this commit:
   again after DRT-1231 with the failing pin's net routed again, gives
   guides to nets that the incremental global route left without one, and
   fails on any net without a wire.
-- On run 16: every check of the sign-off command in both modes; the own
-  clock check at SS, TT and FF in both modes; scan flush; the four-state
-  reset.
+- `make signoff` from a clean checkout (run 18, commit fe66f82): RTL to
+  GDS, both ECO rounds, every check of the sign-off command in both
+  modes (SIGNOFF PASS), the own clock check at SS, TT and FF in both
+  modes, scan flush and the four-state reset; then the release run
+  (SIGNOFF PASS), `make handoff` and `make handoff-check` on its
+  database. Run 16, built in the working build by earlier commits,
+  passed the same checks.
 - The flow's final timing agrees with sign-off's to 0.1 ps (runs 12, 13,
   15 and 16).
 - CI: clean clones of commits dcf689e, fd1b057 and 62723e3 passed
@@ -143,14 +150,14 @@ Closed at this commit:
 Open:
 - The SS timing model's clock-to-output is 7.8 to 24.0 ps below the
   block's own timing on four outputs (`tx_rsp_valid`, `miss_valid`,
-  `miss_va_page[10]`, `inv_done`) of run 16's database, whose port
-  buffers lie 38 to 58 um from their pins: the model writer leaves the
-  buffer's wire to the pin out of the arc (`make handoff-model-check`,
-  `runs/2026-12-26_16_model_check_loads.txt`, integration.rst section
-  2). The flow places port buffers at their pins from commit 1b4621a,
-  not yet routed.
+  `miss_va_page[10]`, `inv_done`) of release 1.0's database (run 18;
+  run 16 the same), whose port buffers lie 38 to 58 um from their pins:
+  the model writer leaves the buffer's wire to the pin out of the arc
+  (`make handoff-model-check`, `runs/2026-12-26_18_handoff.txt`,
+  integration.rst section 2). The flow places port buffers at their pins
+  from commit 1b4621a, not yet routed.
 - Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07, on
-  the released database. The bins fill in the detailed placement step,
+  the released database (its placement is byte-identical to run 12's). The bins fill in the detailed placement step,
   where the wire-length improver packs cells into the banks' channels
   (run 19; run 17 blamed the global placer's 10% stop overflow, but a
   stop at 5% left 4 bins). The flow turns the improver off from
@@ -162,48 +169,60 @@ Open:
   port changes, only power. `make clock-gates` catches it in every run,
   but the sign-off bench may not bind a probe inside the design, so
   sign-off's mutants check counts it (it passes its bar, 19 of 20).
-- Sign-off's `rtl` proves 5,725 of 5,815 register next states and 869 of
-  878 macro inputs; the rest are compared by 64 random runs of 20,000
-  cycles, not by proof.
+- Sign-off's `rtl` proves 5,242 of 5,815 register next states and 862 of
+  878 macro inputs on release 1.0 (run 16: 5,725 and 869); the rest are
+  compared by 64 random runs of 20,000 cycles, not by proof.
 - Shift-mode timing in the flow leaves out registers behind clock gates,
   because OpenSTA passes no edge through an ICG whose SE is held at 1;
   the sign-off tool times them, and the own clock check holds SE at the
   scan flops instead.
 - The clock stage itself balances on a Steiner estimate of its wires;
-  the routed skew is met only after the two ECO rounds. Setup at SS has
-  7.0 ps of margin and skew at SS 1.9 ps.
-- `make signoff` from a clean checkout has not finished. Run 18 (a clean
-  clone of fe66f82, 15 threads) repeated run 12's route exactly, routed
-  round `eco` (setup -7.7 ps, hold -4.4 ps after it, as run 13), and
-  was stopped after 5 h 35 min in round `eco2`, whose first route
-  attempt had stopped on DRT-1231 as foreseen. The whole build takes about seven and
-  a half hours here with that retry; its folder keeps the base and round
-  `eco` databases, so `make signoff` there goes on from round `eco2`
-  (`runs/2026-12-26_18_release.rst`).
+  the routed skew is met only after the two ECO rounds. On release 1.0
+  setup at SS has 8.3 ps of margin and skew at SS 1.9 ps.
+- A clean build takes about 7 h 50 min here to the end of `make
+  signoff` on 15 threads, of which 1 h 13 min is a first route attempt of
+  round `eco2` that stops on DRT-1231 and is started again by the route
+  stage (run 18). A pin access check after legalization, which would
+  avoid that retry, was not written.
+- Run 20, `make signoff` from a clean checkout of commit 3c6b2d9 (the
+  two flow changes above), was started and had not finished when this
+  was written; its placement, clock tree and global route equal run 19's
+  (1,477 and 189 hold buffers, 521,263 um of global route).
 
 ## Release 1.0
 
-Release 1.0 hands the block to the NIC top from run 16's final database.
-`signoff run signoff/klamath_mtt.toml --release` on that database (round
-`eco2` as built by commit 13bab18 in the working build; configuration of
-commit dcf689e, whose pending list is empty) gave:
+Release 1.0 hands the block to the NIC top from run 18's final database:
+`make signoff NUM_CORES=15` from a clean checkout of commit fe66f82 (empty
+HOME, its own build folder), then in the same folder `signoff run
+signoff/klamath_mtt.toml -D results=build/flow/results/asap7/klamath_mtt/eco2
+--release` (now `make release`), which gave
+(`runs/2026-12-26_18_signoff_release.txt`):
 
     PASS  record       23 of 23 items passed, 0 s
-    SIGNOFF PASS klamath_mtt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS klamath_mtt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The release run was made on the working build, not from a clean
-checkout: `make signoff` from a clean checkout (about seven hours here)
-was not run. `make handoff` wrote the block's GDS, LEF abstract, netlist,
-SPEF, the SDC of both modes, a Liberty timing model per corner (one
-session each) and the pin order from run 16's database, and `make
-handoff-check` passed on them (664 signal pins). `make
-handoff-model-check`, which sets the SS model's arcs against the block's
-own timing for 23 ports, **fails on four outputs** whose port buffers lie
-far from their pins (see Open above; every input arc agrees to 0.1 ps,
-every other output to 1.6 ps). `doc/integration.rst` section 2
-says what the top does about it, and gives the views, corners, insertion
-delays, port budgets, pins and the supply feed that the top must
-provide.
+`lock` does not apply in a folder outside the project's shared tree;
+`signoff run --only lock` in the working copy, whose `signoff/` files
+equal fe66f82's, passed. The build was stopped once, at 09:15 UTC in its
+second ECO round, and `make signoff` was started again in the same folder,
+where make went on from that round; no file of the clone was changed
+(`runs/2026-12-26_18_release.rst`).
+
+`make handoff` of commit e82a21d wrote the block's GDS, LEF abstract,
+netlist, SPEF, the SDC of both modes, a Liberty timing model per corner
+(one session each, written without output loads) and the pin order from
+run 18's database, and `make handoff-check` passed on them (664 signal
+pins). `make handoff-model-check`, which sets the SS model's arcs against
+the block's own timing for 23 ports, **fails on four outputs** whose port
+buffers lie far from their pins (see Open; every input arc agrees to
+0.0 ps, every other output to 1.6 ps; `runs/2026-12-26_18_handoff.txt`).
+`doc/integration.rst` section 2 says what the top does about it, and
+gives the views, corners, insertion delays, port budgets, pins and the
+supply feed that the top must provide.
+
+Run 16's database, built in the working build by earlier commits, was
+released first with the same verdict; release 1.0 now names run 18,
+whose build from a clean checkout is on record.
 
 ## Building and testing
 

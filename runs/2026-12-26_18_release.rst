@@ -18,7 +18,8 @@ attempt, and ran the whole sign-off run and the own checks: **SIGNOFF
 PASS**, own checks pass, exit status 0 at 11:57 UTC (section 5). The
 release run on its database gave **SIGNOFF PASS** (section 6), and the
 hand-off views were made from it (section 7). No file of the clone was
-changed.
+changed, except ``runs/signoff.csv`` by the ``--record`` run of section
+6, which was restored.
 
 1. The build
 ------------
@@ -192,8 +193,13 @@ build/signoff/release`` in the clone, 11:49 to 12:15 UTC (it started
 while the own checks ran): **SIGNOFF PASS**, 28 checks passed, the same
 figures as the full run, and ``record`` passed against ``signoff.csv`` of
 run 16. Its output is ``2026-12-26_18_signoff_release.txt``. A
-``--record`` run on the same database then wrote run 18's figures into
-``signoff.csv``.
+``--record`` run on the same database (12:22 to 12:50 UTC, SIGNOFF PASS,
+27 checks passed, ``record`` not compared) then wrote run 18's figures
+into the clone's ``runs/signoff.csv``; that file is this repository's
+``signoff.csv`` now, and the clone's copy was restored. Against run 16's
+figures: setup 0.008307 ns (0.007022), hold 0.010635 ns (0.010336), cell
+area 6,238.88 um2 (6,239.53), wire 430,471 um (430,517), power 58.0035 mW
+(58.0087).
 
 7. Hand-off views
 -----------------

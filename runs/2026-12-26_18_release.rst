@@ -118,8 +118,8 @@ repository). Its verdict::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS klamath_mtt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``lock`` is not applicable in a clone outside the project's shared
-folder. ``signoff run --only lock`` in the working copy, whose
+``lock`` did not apply in the clone, which has no locked limits beside
+it. ``signoff run --only lock`` in the working copy, whose
 ``signoff/`` files are those of fe66f82, passed (2 of 2 items).
 
 Own checks on the final database with its SPEF::

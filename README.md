@@ -202,7 +202,7 @@ signoff/klamath_mtt.toml -D results=build/flow/results/asap7/klamath_mtt/eco2
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS klamath_mtt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-`lock` does not apply in a folder outside the project's shared tree;
+`lock` did not apply in the clone, which has no locked limits beside it;
 `signoff run --only lock` in the working copy, whose `signoff/` files
 equal fe66f82's, passed. The build was stopped once, at 09:15 UTC in its
 second ECO round, and `make signoff` was started again in the same folder,

@@ -48,26 +48,69 @@ measurements hold for them: every port buffer within 4.2 um of its pin,
     [INFO GRT-0018] Total wirelength: 521263 um
     [INFO RSZ-0032] Inserted 189 hold buffers.           (global route stage)
 
+``scripts/count_cells.tcl`` on ``3_place.odb``: 47,907 placed instances
+(run 12 and 18: 47,893), of which 6,835 buffers.
+
 Stage times: synthesis 2 min, global placement 16 min, clock tree 20 min,
 global route with repair 21 min (all beside run 18's route).
 
 3. Detailed route and state
 ---------------------------
 
-The detailed route of the base flow started at 11:19 UTC. Its iterations
-had 18,649 and 3,002 violations (run 18: 18,883 and 3,209), about twice
-as slow as run 18's, since run 18's sign-off, release and record runs,
-the hand-off views and a CI run shared the machine.
+The detailed route of the base flow started at 11:19 UTC and ended with
+0 violations at 14:13 UTC, 2 h 54 min, 24.7 GB at peak (run 18: 2 h 2 min
+alone on the machine); run 18's sign-off, release and record runs, the
+hand-off views and a CI run shared the machine with it. Its iterations:
 
-STATE_AT_LANDING
+=========  ======================  ======================
+Iteration  Run 20, violations      Run 18 (= run 12)
+=========  ======================  ======================
+0          18,649                  18,883
+1          3,002                   3,209
+2          2,417                   2,457
+3          83                      102
+4          13                      16
+5          9                       3
+6          9                       3
+7          0                       0
+=========  ======================  ======================
+
+Wire length 435,684 um (run 18: 430,263 um, +1.3%), 549,028 vias.
+
+Round ``eco`` began with sign-off's slack run on the routed base database
+(``build/signoff/eco_base``), which sets it against run 18's base (the
+same check on run 12's route):
+
+=======================  ==========================  ==========================
+Figure                   Run 20 base                 Run 18 base
+=======================  ==========================  ==========================
+Setup at SS (func)       -12.6 ps, 5 endpoints,      -19.2 ps, 6 endpoints,
+                         28.3 ps in all              51.9 ps in all
+Hold at FF (func)        +4.0 ps                     -5.6 ps, 3 endpoints
+Hold at SS               +17.4 ps                    +22.2 ps
+Setup at TT              +158.1 ps                   +164.2 ps
+=======================  ==========================  ==========================
+
+The worst setup path is the same in both (``u_miss_queue/send_ptr_q[0]``
+to ``u_miss_queue/miss_va_page[13]``). The round's repair then split 14
+clock nets with slow routed wires (run 18: 11), and legalized 77 new or
+resized cells (47 hold buffers); 458 nets are routed again::
+
+    [INFO FLW-0977] 14 clock nets split
+    [INFO FLW-0972] 77 new or resized cells to legalize
+    [INFO FLW-0971] 458 nets changed and are routed again, 291 of them on neighbours of moved cells
+
+Its route started at 14:31 UTC and was still running when this record
+was written; it is stopped with the session. Nothing of round ``eco`` or
+later is measured.
 
 4. What follows
 ---------------
 
 ``make signoff NUM_CORES=15`` in the same folder goes on from the last
-stage that finished: the rest of the base flow, round ``eco``, round
+stage that finished, the routed base database: round ``eco``, round
 ``eco2``, the whole sign-off run and the own checks (about 4 h 15 min
-from the end of the base flow, with no DRT-1231 retry). Then ``make
+on 15 threads with the machine to itself and no DRT-1231 retry). Then ``make
 release`` and ``make handoff``, ``make handoff-check`` and ``make
 handoff-model-check`` on its database. The model check is expected to
 pass once no port buffer lies far from its pin; that is not yet measured.

@@ -29,9 +29,10 @@ This commit carries two flow changes that are not in release 1.0: port
 buffers placed at their pins (commit 1b4621a), which removes the cause of
 the model-check miss, and the wire-length improver left out after
 legalization (commit 62723e3), which removes the dense placement bins of
-DR-07. Both were judged at placement and global route (run 19) and are
-not yet routed. A clean build of this flow (run 20) was started and had
-not finished when these figures were written.
+DR-07. Both were judged at placement and global route (run 19). A clean
+build of this flow (run 20) routed its base database with 0 violations
+and 6.6 ps more setup slack than release 1.0's base; its ECO rounds,
+sign-off and views are not yet made.
 
 ## RTL freeze
 
@@ -186,9 +187,12 @@ Open:
   stage (run 18). A pin access check after legalization, which would
   avoid that retry, was not written.
 - Run 20, `make signoff` from a clean checkout of commit 3c6b2d9 (the
-  two flow changes above), was started and had not finished when this
-  was written; its placement, clock tree and global route equal run 19's
-  (1,477 and 189 hold buffers, 521,263 um of global route).
+  two flow changes above), has not finished. Its placement, clock tree
+  and global route equal run 19's; its base route ended with 0
+  violations, and sign-off's slack run on it read setup -12.6 ps at SS
+  (5 endpoints) and hold +4.0 ps at FF, against -19.2 ps and -5.6 ps on
+  release 1.0's base route. It was stopped in its first ECO round
+  (`runs/2026-12-26_20_clean_build.rst`).
 
 ## Release 1.0
 

@@ -157,15 +157,18 @@ Open:
   the model writer leaves the buffer's wire to the pin out of the arc
   (`make handoff-model-check`, `runs/2026-12-26_18_handoff.txt`,
   integration.rst section 2). The flow places port buffers at their pins
-  from commit 1b4621a, not yet routed.
+  from commit 1b4621a; run 20 has routed that flow's base database, but
+  no model has been written from it yet.
 - Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07, on
-  the released database (its placement is byte-identical to run 12's). The bins fill in the detailed placement step,
-  where the wire-length improver packs cells into the banks' channels
+  the released database (its placement is byte-identical to run 12's).
+  The bins fill in the detailed placement step, where the wire-length
+  improver packs cells into the banks' channels
   (run 19; run 17 blamed the global placer's 10% stop overflow, but a
   stop at 5% left 4 bins). The flow turns the improver off from
   commit 62723e3: 0 bins over 60% (worst 58.9%), placed setup
   +17.6 ps against +24.9 ps, global route without overflow, 1.6% more
-  wire. Not yet routed.
+  wire. Run 20 routed its base database with 0 violations and 1.3% more
+  wire than release 1.0's base; its ECO rounds are not yet run.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,
@@ -210,8 +213,8 @@ signoff/klamath_mtt.toml -D results=build/flow/results/asap7/klamath_mtt/eco2
 `signoff run --only lock` in the working copy, whose `signoff/` files
 equal fe66f82's, passed. The build was stopped once, at 09:15 UTC in its
 second ECO round, and `make signoff` was started again in the same folder,
-where make went on from that round; no file of the clone was changed
-(`runs/2026-12-26_18_release.rst`).
+where make went on from that round; no committed file of the clone was
+changed by the build (`runs/2026-12-26_18_release.rst`).
 
 `make handoff` of commit e82a21d wrote the block's GDS, LEF abstract,
 netlist, SPEF, the SDC of both modes, a Liberty timing model per corner

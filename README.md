@@ -188,7 +188,12 @@ Open:
   signoff` on 15 threads, of which 1 h 13 min is a first route attempt of
   round `eco2` that stops on DRT-1231 and is started again by the route
   stage (run 18). A pin access check after legalization, which would
-  avoid that retry, was not written.
+  avoid that retry, was not written. The router's own pin access step
+  reported no pin without an access point in that attempt
+  (`#stdCellPinNoAp = 0`), and the error came in its third iteration;
+  the OpenROAD report "DRT: [ERROR DRT-1231] Pin _22197_/B does not have
+  access point" (issue 6344 of its tracker) describes the same pattern,
+  so such a check before the route might not find the pin.
 - Run 20, `make signoff` from a clean checkout of commit 3c6b2d9 (the
   two flow changes above), has not finished. Its placement, clock tree
   and global route equal run 19's; its base route ended with 0

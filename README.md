@@ -192,7 +192,7 @@ Open:
   reported no pin without an access point in that attempt
   (`#stdCellPinNoAp = 0`), and the error came in its third iteration;
   the OpenROAD report "DRT: [ERROR DRT-1231] Pin _22197_/B does not have
-  access point" (issue 6344 of its tracker) describes the same pattern,
+  access point" (OpenROAD bug report 6344) describes the same pattern,
   so such a check before the route might not find the pin.
 - Run 20, `make signoff` from a clean checkout of commit 3c6b2d9 (the
   two flow changes above), has not finished. Its placement, clock tree

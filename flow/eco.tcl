@@ -93,16 +93,23 @@ foreach bterm [$block getBTerms] {
 global_connect
 
 # Slew, then setup and hold
-# No estimate here: the repair keeps sign-off's parasitics on every net it
-# leaves alone, and estimates only the nets that it changes.
-# The margins cover the wire of the nets that the repair changes, which
-# have no parasitics in this session (run 13: the repair read +5.2 ps of
-# setup and +5 ps of hold, sign-off then -7.2 ps and -4.4 ps).
+# No estimate here: the repair keeps sign-off's parasitics on every net
+# whose pins it leaves as they are. A net that it creates or reconnects
+# has no parasitics in this session, and the margins cover its wire (run
+# 13: the repair read +5.2 ps of setup and +5 ps of hold, sign-off then
+# -7.2 ps and -4.4 ps).
 set setup_margin [expr {[info exists ::env(KMTT_ECO_SETUP_MARGIN)] ? $::env(KMTT_ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(KMTT_ECO_HOLD_MARGIN)] ? $::env(KMTT_ECO_HOLD_MARGIN) : 5}]
 utl::info FLW 973 "repair margins: setup $setup_margin ps, hold $hold_margin ps"
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5
+
+# Setup repair by cell size and threshold only
+# A resized cell keeps its nets and their parasitics. A pin swap, a new or
+# removed buffer or a clone reconnects a net, which then has no parasitics
+# in this session and is timed without its wire (run 20: a swapped pin hid
+# 72 ps of routed wire, the repair read +16.0 ps, sign-off -35.2 ps).
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Only new and resized cells move in legalization

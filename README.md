@@ -25,14 +25,19 @@ hand-off views were made from that database; `make handoff-check`
 passes, and `make handoff-model-check` **fails** on four outputs, whose
 SS model is up to 24.0 ps faster than the block (see "Open").
 
-This commit carries two flow changes that are not in release 1.0: port
-buffers placed at their pins (commit 1b4621a), which removes the cause of
-the model-check miss, and the wire-length improver left out after
+This commit carries three flow changes that are not in release 1.0:
+port buffers placed at their pins (commit 1b4621a), which removes the
+cause of the model-check miss; the wire-length improver left out after
 legalization (commit 62723e3), which removes the dense placement bins of
-DR-07. Both were judged at placement and global route (run 19). A clean
-build of this flow (run 20) routed its base database with 0 violations
-and 6.6 ps more setup slack than release 1.0's base; its ECO rounds,
-sign-off and views are not yet made.
+DR-07; and an ECO setup repair that only resizes cells (commit 8081cbe).
+A clean build of the first two (run 20, commit 3c6b2d9) ended with
+**SIGNOFF FAIL** on setup at SS (-35.2 ps) and hold at FF (-2.3 ps); its
+hand-off views pass the model check. The misses came from nets that the
+ECO repair reconnected and then timed without their wires; the third
+change removes that cause for the setup repair
+(`runs/2026-12-26_20_clean_build.rst`). So the flow of this commit has
+not yet been built in full, and release 1.0 stays the signed-off
+database.
 
 ## RTL freeze
 
@@ -56,44 +61,44 @@ The table holds the requirements' targets against release 1.0, run 18 of
 `runs/`: `make signoff` from a clean checkout of commit fe66f82 (round
 `eco2`'s final database, the whole `signoff run` in both modes, the own
 checks), then the release run on the same database and `make handoff`
-with the hand-off checks of commit e82a21d. Run 16, built in the working
-build by earlier commits of the same flow (its base database is run 12's,
-equal to run 18's), is in the next column.
+with the hand-off checks of commit e82a21d. Run 20, `make signoff` from
+a clean checkout of commit 3c6b2d9, which failed sign-off, is in the
+next column, with its hand-off views made at commit 0d39a65.
 
-| Target | Limit | Run 18, release 1.0 | Run 16, working build | Source |
+| Target | Limit | Run 18, release 1.0 | Run 20, clean build of 3c6b2d9, not signed off | Source |
 |---|---|---|---|---|
 | Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | same | signoff bench |
 | Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | same | bench run `test=workload` |
 | Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | same | bench run `test=dr03` |
 | Bench on the synthesized and final netlists | pass | 18 of 18 runs | 18 of 18 | signoff gatesim |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | pass | signoff coverage |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | same | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control, one survivor (below) | same | signoff mutants |
-| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs (RTL, unchanged) | same | `make clock-gates` |
-| Equivalence, RTL to netlist | proved | pass (5,242 of 5,815 register next states and 862 of 878 macro inputs proved, the rest by 64 random runs) | pass (5,725 and 869 proved) | signoff rtl |
+| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs (RTL, unchanged) | same (RTL unchanged) | `make clock-gates` |
+| Equivalence, RTL to netlist | proved | pass (5,242 of 5,815 register next states and 862 of 878 macro inputs proved, the rest by 64 random runs) | pass (5,737 and 868 proved) | signoff rtl |
 | Equivalence, synthesized to final netlist | proved | pass | pass | signoff equiv |
-| Instances | about 48,000 | 47,893 placed; 51,602 routed without fill | 47,893; 51,608 | `scripts/count_cells.tcl` |
+| Instances | about 48,000 | 47,893 placed; 51,602 routed without fill | 47,907 placed; 51,251 routed without fill | `scripts/count_cells.tcl` |
 | Outline | 1.6:1 at 52% | 51.9% on the floorplan | same | `scripts/check_floorplan.tcl` |
-| Placement density | under 60% per 5 um bin | **4 of 736 bins** over, worst 63.4% (placement identical to run 12's) | same | `scripts/placement_picture.py` |
-| Setup at SS, 1,111 ps | met | +8.3 ps | +7.0 ps | signoff slack |
-| Hold at FF and SS | met | +10.6 ps at FF, +31.2 ps at SS | +10.3 ps, +31.2 ps | signoff slack |
-| Shift mode, 10 ns | met | met (setup +5,120 ps at SS) | met | signoff slack |
-| Clock insertion, every flop and macro pin | at most 350 ps | 294.1 ps SS, 227.6 ps TT, 193.4 ps FF | same | `make clock-check` |
-| Clock skew | within 80 ps | 78.1 ps SS, 61.8 ps TT, 54.2 ps FF | same | `make clock-check` |
-| Clock-pin slew at TT | at most 60 ps | 51.3 ps | 51.3 ps | signoff clocks |
-| Port register skew | 5% of the period | 24.6 ps SS | 24.5 ps | signoff clocks |
-| Data slew | Liberty's 320 ps | 291.6 ps at most | 291.6 ps | signoff electrical |
+| Placement density | under 60% per 5 um bin | **4 of 736 bins** over, worst 63.4% (placement identical to run 12's) | 0 of 736 bins over, worst 58.9% (placement measured in run 19) | `scripts/placement_picture.py` |
+| Setup at SS, 1,111 ps | met | +8.3 ps | **-35.2 ps**, 13 endpoints | signoff slack |
+| Hold at FF and SS | met | +10.6 ps at FF, +31.2 ps at SS | **-2.3 ps at FF**, 1 endpoint; +22.1 ps at SS | signoff slack |
+| Shift mode, 10 ns | met | met (setup +5,120 ps at SS) | met (setup +5,133 ps at SS) | signoff slack |
+| Clock insertion, every flop and macro pin | at most 350 ps | 294.1 ps SS, 227.6 ps TT, 193.4 ps FF | 277.4 ps SS, 218.1 ps TT, 190.3 ps FF | `make clock-check` |
+| Clock skew | within 80 ps | 78.1 ps SS, 61.8 ps TT, 54.2 ps FF | 72.1 ps SS, 59.7 ps TT, 56.6 ps FF | `make clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 51.3 ps | 50.8 ps | signoff clocks |
+| Port register skew | 5% of the period | 24.6 ps SS | 37.2 ps SS | signoff clocks |
+| Data slew | Liberty's 320 ps | 291.6 ps at most | 306.9 ps at most (FF) | signoff electrical |
 | Port buffers | every port buffered | pass | pass | signoff electrical |
-| Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | same | `make scan-flush`, `scripts/check_scan.tcl` |
-| Control outputs after reset | known | 9 of 9 known, four-state Icarus | same | `make xreset` |
-| SLVT share | at most 25% | 2.2% (1,148 of 51,592) | 2.2% | `scripts/count_cells.tcl` |
-| No 256x256 macro | none | none in netlist or layout | none | `scripts/check_macro_views.tcl` |
+| Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | 19 chains flushed in Verilator and Icarus | `make scan-flush`, `scripts/check_scan.tcl` |
+| Control outputs after reset | known | 9 of 9 known, four-state Icarus | 9 of 9 known | `make xreset` |
+| SLVT share | at most 25% | 2.2% (1,148 of 51,592) | 2.3% (1,192 of 51,241) | `scripts/count_cells.tcl` |
+| No 256x256 macro | none | none in netlist or layout | none in the synthesized netlist or the final layout | `scripts/check_macro_views.tcl` |
 | Signals on M1 to M7, power on M8 and M9 | met | met | met | signoff routing |
-| Routing | no violation | 0 router violations, no open or short | 0 | signoff routing, the router |
-| DRC | no class beyond a stock block's | 0 markers judged | 0 | signoff drc |
+| Routing | no violation | 0 router violations, no open or short | 0 router violations, no open or short | signoff routing, the router |
+| DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged | signoff drc |
 | LVS | clean | pass | pass | signoff lvs |
-| Static IR drop | 3% per rail | VSS 2.21%, VDD 1.53% | same | signoff ir |
+| Static IR drop | 3% per rail | VSS 2.21%, VDD 1.53% | VSS 2.09%, VDD 1.64% | signoff ir |
 | Power at TT, workload activity | (figure) | 58.0 mW, of which macros 49.0 mW | 58.0 mW | signoff power |
-| Timing model against the block, SS | within 5 ps | **8 of 46 arcs over** at each of two loads, up to 24.0 ps (4 outputs) | same | `make handoff-model-check` |
+| Timing model against the block, SS | within 5 ps | **8 of 46 arcs over** at each of two loads, up to 24.0 ps (4 outputs) | 46 of 46 arcs within 5 ps (1.4 ps at most) | `make handoff-model-check` |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
@@ -157,8 +162,9 @@ Open:
   the model writer leaves the buffer's wire to the pin out of the arc
   (`make handoff-model-check`, `runs/2026-12-26_18_handoff.txt`,
   integration.rst section 2). The flow places port buffers at their pins
-  from commit 1b4621a; run 20 has routed that flow's base database, but
-  no model has been written from it yet.
+  from commit 1b4621a, and the views of run 20's database pass the model
+  check (46 of 46 arcs within 1.4 ps, `runs/2026-12-26_20_handoff.txt`),
+  but that database failed sign-off.
 - Placement density: 4 of 736 bins over 60% (worst 63.4%), DR-07, on
   the released database (its placement is byte-identical to run 12's).
   The bins fill in the detailed placement step, where the wire-length
@@ -167,8 +173,9 @@ Open:
   stop at 5% left 4 bins). The flow turns the improver off from
   commit 62723e3: 0 bins over 60% (worst 58.9%), placed setup
   +17.6 ps against +24.9 ps, global route without overflow, 1.6% more
-  wire. Run 20 routed its base database with 0 violations and 1.3% more
-  wire than release 1.0's base; its ECO rounds are not yet run.
+  wire. Run 20 built that placement to a routed database with 0
+  violations and 1.3% more wire than release 1.0, which failed sign-off
+  on slack for a reason of the ECO stage (below).
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,
@@ -183,7 +190,8 @@ Open:
   scan flops instead.
 - The clock stage itself balances on a Steiner estimate of its wires;
   the routed skew is met only after the two ECO rounds. On release 1.0
-  setup at SS has 8.3 ps of margin and skew at SS 1.9 ps.
+  setup at SS has 8.3 ps of margin and skew at SS 1.9 ps. Run 20 shows
+  that the ECO rounds do not converge in every build (above).
 - A clean build takes about 7 h 50 min here to the end of `make
   signoff` on 15 threads, of which 1 h 13 min is a first route attempt of
   round `eco2` that stops on DRT-1231 and is started again by the route
@@ -194,13 +202,22 @@ Open:
   the OpenROAD report "DRT: [ERROR DRT-1231] Pin _22197_/B does not have
   access point" (OpenROAD bug report 6344) describes the same pattern,
   so such a check before the route might not find the pin.
-- Run 20, `make signoff` from a clean checkout of commit 3c6b2d9 (the
-  two flow changes above), has not finished. Its placement, clock tree
-  and global route equal run 19's; its base route ended with 0
-  violations, and sign-off's slack run on it read setup -12.6 ps at SS
-  (5 endpoints) and hold +4.0 ps at FF, against -19.2 ps and -5.6 ps on
-  release 1.0's base route. It was stopped in its first ECO round
-  (`runs/2026-12-26_20_clean_build.rst`).
+- Run 20, `make signoff` from a clean checkout of commit 3c6b2d9, gave
+  **SIGNOFF FAIL**: setup -35.2 ps at SS (13 endpoints) and hold -2.3 ps
+  at FF (1 endpoint) after both ECO rounds; the other 26 checks and every
+  own check passed (skew 72.1 ps at SS). Its base route was better than
+  release 1.0's (setup -12.6 ps against -19.2 ps). In round `eco2` the
+  setup repair swapped two input pins of the last gate of a promoter
+  path; the swapped nets then had no parasitics in the repair's session,
+  so it read +16.0 ps on a path whose 72 ps input wire it did not see.
+  The hold miss sits behind a clock leaf that the round split for slew,
+  whose new nets the repair also timed without wires
+  (`runs/2026-12-26_20_clean_build.rst` section 7). Commit 8081cbe
+  limits the setup repair to resizing, which keeps every net's
+  parasitics; the hold repair and the clock splits still add buffers
+  whose wires only the margins cover. Run 21 routes round `eco2` with
+  that change on run 20's round-`eco` database; the flow of this commit
+  has not been built from a clean checkout.
 
 ## Release 1.0
 

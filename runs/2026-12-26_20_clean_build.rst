@@ -218,8 +218,19 @@ parasitics state``.
 The hold miss has the same cause in the clock path. Its capture flop
 sits on the leaf that round ``eco2`` split for slew
 (``clkecoslw_2``); both the split buffer's nets are new or reconnected,
-so the repair saw the capture clock without their wires. At FF the split
-buffer stage now takes 33.1 ps. Round ``eco``'s hold misses at FF (41
+so the repair saw the capture clock without their wires. The same
+comparison at FF, on the net from ``clkbuf_4_1__f`` of bank 0's compute
+clock to the split buffer ``clkecoslw_2``:
+
+==================================  ===========  ===========  ===============
+Database                            Net load     Wire delay   Capture clock
+==================================  ===========  ===========  ===============
+Repair's session after its moves    3.6 fF       0.0 ps       147.6 ps
+Round ``eco2`` (sign-off SPEF)      18.5 fF      19.1 ps      177.1 ps
+==================================  ===========  ===========  ===============
+
+The capture clock came 29.5 ps later than the repair saw it, against a
+hold margin of 12 ps. Round ``eco``'s hold misses at FF (41
 endpoints in ``u_regs``, -19.4 ps) came the same way from its clock
 splits, and round ``eco2`` repaired them.
 
@@ -237,7 +248,9 @@ alone (no route), this repair read +16.6 ps with 31 resized cells (9 up,
 22 threshold), no swap and no buffer. The hold repair still inserts
 buffers and the slew split still adds a buffer, whose new nets the
 margins (12 ps of hold in round ``eco2``) must cover; run 20 shows that
-a split leaf's wire can take more. Run 21 routes round ``eco2`` with the
+a split leaf's wire can take more. The fix at the cause for the clock is
+to route the clock edits of a round (balance delays and slew splits)
+and extract them before its hold repair; it is not written yet. Run 21 routes round ``eco2`` with the
 fix on this run's round ``eco`` database; a clean build of the fix is
 the next full run.
 

@@ -35,8 +35,11 @@ A clean build of the first two (run 20, commit 3c6b2d9) ended with
 hand-off views pass the model check. The misses came from nets that the
 ECO repair reconnected and then timed without their wires; the third
 change removes that cause for the setup repair
-(`runs/2026-12-26_20_clean_build.rst`). So the flow of this commit has
-not yet been built in full, and release 1.0 stays the signed-off
+(`runs/2026-12-26_20_clean_build.rst`). Round `eco2` redone with it on
+run 20's database (run 21) met setup (+8.1 ps) and still missed hold at
+FF by 1.8 ps at one endpoint behind a split clock leaf
+(`runs/2026-12-26_21_eco2_resize_only.rst`). So the flow of this commit
+has not been built in full, and release 1.0 stays the signed-off
 database.
 
 ## RTL freeze
@@ -215,9 +218,13 @@ Open:
   (`runs/2026-12-26_20_clean_build.rst` section 7). Commit 8081cbe
   limits the setup repair to resizing, which keeps every net's
   parasitics; the hold repair and the clock splits still add buffers
-  whose wires only the margins cover. Run 21 routes round `eco2` with
-  that change on run 20's round-`eco` database; the flow of this commit
-  has not been built from a clean checkout.
+  whose wires only the margins cover. Run 21 redid round `eco2` with
+  that change on run 20's round-`eco` database: setup +8.1 ps at SS
+  (the repair read +16.6 ps), hold -1.8 ps at FF at the same endpoint,
+  where the split leaf's clock net has 18.5 fF and 19.1 ps of routed
+  wire that the repair saw as 3.6 fF and none. Routing and extracting a
+  round's clock edits before its hold repair is not written; the flow of
+  this commit has not been built from a clean checkout.
 
 ## Release 1.0
 

@@ -66,6 +66,12 @@ runs from bank 0's way 3 data macro into the splitter. ``record`` passed
 checks passed; the rtl check proved 5,242 of 5,815 next states and 862
 of 878 macro inputs (the rest by its random runs).
 
+The own checks passed: ``make clock-check`` (insertion at most
+277.5 ps, skew 72.2 / 59.7 / 56.6 ps at SS / TT / FF, both modes), scan
+flush of 19 chains in Verilator and Icarus, and 9 of 9 control outputs
+known after reset. ``make signoff`` exited with status 2 for the slack
+check, at 20:22 UTC.
+
 The hold miss is the one of run 20, behind the leaf that the round split
 for slew (``clkecoslw_2``). The resize-only setup repair does not touch
 it: its cause is the split's new clock wires, which the hold repair did

@@ -149,9 +149,10 @@ Closed at this commit:
   passed the same checks.
 - The flow's final timing agrees with sign-off's to 0.1 ps (runs 12, 13,
   15 and 16).
-- CI: clean clones of commits dcf689e, fd1b057, 62723e3 and 9036b1a
-  passed `.ci/run` (HOME empty, CI=true): `ci: 6 passed, 0 failed` in
-  861 s, 846 s, 1,296 s and 1,659 s (fd1b057 alone on the machine: cases
+- CI: clean clones of commits dcf689e, fd1b057, 62723e3, 9036b1a and
+  becaf01 passed `.ci/run` (HOME empty, CI=true): `ci: 6 passed, 0
+  failed` in 861 s, 846 s, 1,296 s, 1,659 s and 981 s (becaf01 alone on
+  the machine: flow through placement 806 s; fd1b057 alone: cases
   3 s, sign-off function 195 s, flow through placement 707 s, flow checks
   135 s, early sign-off 68 s, clock gates 157 s; 62723e3 and 9036b1a ran
   beside a 15-thread route, which took their flow through placement to

@@ -2,19 +2,27 @@
 # eco.mk : repair rounds on the routed block, one flow variant a round
 # ============================================================================
 
-# Round eco starts from the base flow's routed database and splits clock
-# nets with slow routed wires. Round eco2 starts from round eco's database
-# and balances the clock tree. Both then repair slew, setup and hold.
+# Three rounds. Round eco starts from the base flow's routed database and
+# splits clock nets with slow routed wires. Round eco2 starts from round
+# eco's database and balances the clock tree. Round eco3 starts from round
+# eco2's database and repairs slew, setup and hold. The clock rounds change
+# no data path and the repair round no clock net, so the repair times every
+# clock net on its routed wires (run 20: a clock leaf that round eco2 split
+# in the same session as its hold repair reached its flops 29.5 ps later
+# than the repair saw, and sign-off found a hold miss).
 ECO_ROOT        := $(FLOW_BUILD)/results/asap7/klamath_mtt
 ECO_FROM_eco    := base
 ECO_FROM_eco2   := eco
+ECO_FROM_eco3   := eco2
 ECO_STEPS_eco   := split
 ECO_STEPS_eco2  := balance
-# Repair margins in ps. Round eco2 holds more, since round eco's repair
-# read +5.2 ps of setup and +5 ps of hold where sign-off then read -7.2 ps
-# and -4.4 ps on the routed nets that the repair had seen without wire.
-ECO_MARGINS_eco  := KMTT_ECO_SETUP_MARGIN=5 KMTT_ECO_HOLD_MARGIN=5
-ECO_MARGINS_eco2 := KMTT_ECO_SETUP_MARGIN=15 KMTT_ECO_HOLD_MARGIN=12
+ECO_STEPS_eco3  := repair
+# Repair margins in ps, for the wire of the nets that the repair creates or
+# reconnects, which it times without wire: run 13's round read +5.2 ps of
+# setup and +5 ps of hold where sign-off then read -7.2 ps and -4.4 ps.
+ECO_MARGINS_eco  :=
+ECO_MARGINS_eco2 :=
+ECO_MARGINS_eco3 := KMTT_ECO_SETUP_MARGIN=15 KMTT_ECO_HOLD_MARGIN=12
 ECO_SCRIPTS     := flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl
 ECO_ATTEMPTS    := 3
 ECO_LOGS        := $(FLOW_BUILD)/logs/asap7/klamath_mtt
@@ -24,13 +32,16 @@ ECO_LOGS        := $(FLOW_BUILD)/logs/asap7/klamath_mtt
 # database serves as well (ECO_PARASITICS).
 ECO_PARASITICS ?=
 
-.PHONY: eco eco2
+.PHONY: eco eco2 eco3
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_ROOT)/eco/6_final.gds
 
 eco2: eco
 	$(MAKE) --no-print-directory $(ECO_ROOT)/eco2/6_final.gds
+
+eco3: eco2
+	$(MAKE) --no-print-directory $(ECO_ROOT)/eco3/6_final.gds
 
 # A round follows its starting database, not that database's GDS, which
 # the flow's finish step may stream again without a change.
@@ -78,3 +89,4 @@ eco-route:
 
 $(eval $(call eco_round,eco))
 $(eval $(call eco_round,eco2))
+$(eval $(call eco_round,eco3))

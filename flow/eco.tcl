@@ -1,9 +1,11 @@
 # ============================================================================
-# eco.tcl : timing, slew and port-buffer repair on the routed block
+# eco.tcl : clock edits or timing, slew and port-buffer repair on the
+#           routed block, one of the two a round
 # ============================================================================
 
-# Reads the routed database of the base flow (copied as 6_0_base.odb with
-# its parasitics), repairs what sign-off found on it, legalizes the new and
+# Reads the routed database of the round's start (copied as 6_0_base.odb
+# with its parasitics), edits the clock tree or repairs what sign-off found
+# on it, as the round's steps say (KMTT_ECO_STEPS), legalizes the new and
 # resized cells and destroys the wires of the nets to be routed again. The
 # result is written as 6_0_eco_placed.odb, from which flow/eco_route.tcl
 # routes. The placement SDC is read first, since the routed one already
@@ -57,7 +59,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [footprint $inst]
 }
 
-# Clock nets with slow routed wires
+# The round's steps: split and balance edit the clock tree, repair
+# repairs slew, setup and hold. A round either edits the clock or repairs,
+# never both: the repair then times every clock net on its routed wires.
+set eco_steps $::env(KMTT_ECO_STEPS)
+utl::info FLW 987 "round steps: $eco_steps"
+if {"repair" in $eco_steps && ("split" in $eco_steps || "balance" in $eco_steps)} {
+  utl::error FLW 988 "round steps $eco_steps: a round edits the clock or repairs, not both"
+}
+
+# Clock nets with slow routed wires, and the balance of the tree
 source [file join [file dirname [info script]] eco_clock.tcl]
 
 remove_fillers
@@ -65,52 +76,59 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-# Scan output buffers
-# A chain whose last flop drives its scan_out port directly gets a buffer
-# at the port, as every other output has.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} {
-    continue
+if {"repair" in $eco_steps} {
+  # Scan output buffers
+  # A chain whose last flop drives its scan_out port directly gets a buffer
+  # at the port, as every other output has.
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set net    [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      continue
+    }
+    set name   [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+    set output [odb::dbNet_create $block "${name}_buffered"]
+    set box    [$bterm getBBox]
+    $buffer setLocation [expr {[$box xMin] - 500}] [expr {[$box yMin] + 1000}]
+    $buffer setPlacementStatus PLACED
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    utl::info FLW 970 "[$bterm getName]: output buffer added"
   }
-  set net    [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
-    continue
-  }
-  set name   [string map {[ _ ] _} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
-  set output [odb::dbNet_create $block "${name}_buffered"]
-  set box    [$bterm getBBox]
-  $buffer setLocation [expr {[$box xMin] - 500}] [expr {[$box yMin] + 1000}]
-  $buffer setPlacementStatus PLACED
-  $bterm disconnect
-  $bterm connect $output
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  utl::info FLW 970 "[$bterm getName]: output buffer added"
+  global_connect
+
+  # Slew, then setup and hold
+  # No estimate here: the repair keeps sign-off's parasitics on every net
+  # whose pins it leaves as they are. A net that it creates or reconnects
+  # has no parasitics in this session, and the margins cover its wire (run
+  # 13: the repair read +5.2 ps of setup and +5 ps of hold, sign-off then
+  # -7.2 ps and -4.4 ps). The clock nets are all routed and extracted here,
+  # since the clock edits were routed in a round of their own (run 20: a
+  # clock leaf split in the same round as the hold repair reached its flops
+  # 29.5 ps later than the repair saw, against 12 ps of margin).
+  set setup_margin [expr {[info exists ::env(KMTT_ECO_SETUP_MARGIN)] ? $::env(KMTT_ECO_SETUP_MARGIN) : 5}]
+  set hold_margin  [expr {[info exists ::env(KMTT_ECO_HOLD_MARGIN)] ? $::env(KMTT_ECO_HOLD_MARGIN) : 5}]
+  utl::info FLW 973 "repair margins: setup $setup_margin ps, hold $hold_margin ps"
+  repair_design -slew_margin 10
+
+  # Setup repair by cell size and threshold only
+  # A resized cell keeps its nets and their parasitics. A pin swap, a new or
+  # removed buffer or a clone reconnects a net, which then has no parasitics
+  # in this session and is timed without its wire (run 20: a swapped pin hid
+  # 72 ps of routed wire, the repair read +16.0 ps, sign-off -35.2 ps).
+  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }
+# Supplies of the new clock buffers
 global_connect
-
-# Slew, then setup and hold
-# No estimate here: the repair keeps sign-off's parasitics on every net
-# whose pins it leaves as they are. A net that it creates or reconnects
-# has no parasitics in this session, and the margins cover its wire (run
-# 13: the repair read +5.2 ps of setup and +5 ps of hold, sign-off then
-# -7.2 ps and -4.4 ps).
-set setup_margin [expr {[info exists ::env(KMTT_ECO_SETUP_MARGIN)] ? $::env(KMTT_ECO_SETUP_MARGIN) : 5}]
-set hold_margin  [expr {[info exists ::env(KMTT_ECO_HOLD_MARGIN)] ? $::env(KMTT_ECO_HOLD_MARGIN) : 5}]
-utl::info FLW 973 "repair margins: setup $setup_margin ps, hold $hold_margin ps"
-repair_design -slew_margin 10
-
-# Setup repair by cell size and threshold only
-# A resized cell keeps its nets and their parasitics. A pin swap, a new or
-# removed buffer or a clone reconnects a net, which then has no parasitics
-# in this session and is timed without its wire (run 20: a swapped pin hid
-# 72 ps of routed wire, the repair read +16.0 ps, sign-off -35.2 ps).
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Only new and resized cells move in legalization
 # Each keeps one free site on either side, so that the router reaches

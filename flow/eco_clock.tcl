@@ -2,7 +2,7 @@
 # eco_clock.tcl : clock repairs on the routed tree, by round
 # ============================================================================
 
-set eco_steps $::env(KMTT_ECO_STEPS)
+# Sourced by flow/eco.tcl, which sets eco_steps from the round's steps.
 
 # ----------------------------------------------------------------------------
 # Split

@@ -15,7 +15,7 @@ strap. ``make handoff`` writes the views from the routed database, and
 1. Views
 --------
 
-``make handoff`` reads ``build/flow/results/asap7/klamath_mtt/eco2/6_final.odb``
+``make handoff`` reads ``build/flow/results/asap7/klamath_mtt/eco3/6_final.odb``
 (the database of the last ECO round) and the ``6_final.gds`` beside it, and writes the following files to
 ``build/handoff/views/``. Another database can be named with
 ``HANDOFF_ODB=path``. A routed database (``6_final.odb``) without its GDS

@@ -456,7 +456,8 @@ bank 0's check_clk rose by about 100 ps: it runs 183 um to 16 leaf
 buffers and delays them by 106 to 133 ps, where the estimate, which
 follows a Steiner tree without vias, gave a fraction of that. The ECO
 stage therefore repairs the tree on sign-off's parasitics of the routed
-database, in two rounds. The first round gives every clock net whose
+database, in two clock rounds, and then repairs the data paths in a third
+round on the routed tree. The first round gives every clock net whose
 routed wire delays a load by more than 25 ps, or leaves it more than
 70 ps of slew at SS, a BUFx12f at the centre of those loads. The second
 round gives each leaf driver whose sinks all arrive more than 76 ps
@@ -470,6 +471,16 @@ first round) measured 196.3 to 294.1 ps at SS, 97.7 ps of skew at SS,
 75.4 ps at TT and 63.9 ps at FF. Run 16 (the second round) measured
 216.0 to 294.0 ps at SS, 78.1 ps of skew at SS, 61.8 ps at TT and
 54.2 ps at FF, and 51.3 ps of clock-pin slew at TT.
+
+Up to run 21 the first two rounds also repaired slew, setup and hold in
+the same session as their clock edits. The repair then timed the new and
+reconnected clock nets without their wires, which it has no parasitics
+for until they are routed and extracted: in run 20 a leaf split for slew
+reached its flops 29.5 ps later at FF than the repair saw, and one hold
+endpoint missed by 2.3 ps. The clock rounds now change only clock nets,
+each is routed and extracted by sign-off before the next, and the third
+round (``eco3``) repairs slew, setup and hold on a tree whose every net
+carries sign-off's parasitics.
 
 The repair on the routed tree is a correction. A later build moves it
 into the clock stage: balance the leaves on wires routed like the

@@ -68,11 +68,16 @@ if {"repair" in $eco_steps && ("split" in $eco_steps || "balance" in $eco_steps)
   utl::error FLW 988 "round steps $eco_steps: a round edits the clock or repairs, not both"
 }
 
-# Clock nets with slow routed wires, and the balance of the tree
-source [file join [file dirname [info script]] eco_clock.tcl]
-
+# The incremental global route starts before the clock edits, so that it
+# routes every clock net that they create or reconnect. Started after them,
+# it saw only the nets of cells that legalization then moved, and left the
+# other new clock nets without guides (run 20: three split nets, one of
+# them 68 um long, routed on the M1 to M3 guides of FLW-0985).
 remove_fillers
 global_route -start_incremental
+
+# Clock nets with slow routed wires, and the balance of the tree
+source [file join [file dirname [info script]] eco_clock.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 

@@ -20,3 +20,4 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 19,2026-12-26,fe66f82 + 1b4621a,placement and global route trials: port buffers at their pins; ENABLE_DPO=0 (DR-07; not routed),17.6,0.0,-10.6,0 (global route),,26846,,2026-12-26_19_placement_trials.rst
 20,2026-12-26,3c6b2d9,make signoff from a clean checkout (port buffers at pins; no DPO): both ECO rounds; SIGNOFF FAIL on slack (setup at SS and hold at FF; nets that the ECO repair reconnected were timed without wires); own checks pass; hand-off model check passes,-35.2,-274.8,-2.3,0 (global route),0 router / 0 deck markers,26846,51251,2026-12-26_20_clean_build.rst
 21,2026-12-26,8081cbe,round eco2 again on run 20's round eco database with the setup repair by resizing only (not a clean build): setup met; SIGNOFF FAIL on hold at FF (1 endpoint behind a split clock leaf),8.1,0.0,-1.8,,0 router / 0 deck markers,26846,,2026-12-26_21_eco2_resize_only.rst
+22,2026-12-26,843233a,round eco3 (slew/setup/hold repair on the routed clock tree of run 21's round eco2; not a clean build): SIGNOFF PASS; own checks pass,14.0,0.0,9.9,,0 router / 0 deck markers,26846,,2026-12-26_22_eco3_repair_round.rst

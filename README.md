@@ -131,12 +131,15 @@ Closed at this commit:
   rebalanced floorplan (plan 5.3), pins, the power grid of plan 5.5,
   placement, the clock tree of plan 4.4, timing repair with the
   constraints read again, routing, fill and GDS.
-- The ECO stage (`flow/eco.mk`), two rounds on the routed database, each
-  on sign-off's parasitics of its starting database: round `eco` splits
-  clock nets with slow routed wires; round `eco2` delays early clock
-  leaves and splits a leaf with slow clock pins; both repair slew, setup
-  and hold, legalize with padding, and route the changed nets and the
-  nets beside moved cells. The route is a stage of its own that starts
+- The ECO stage (`flow/eco.mk`), three rounds on the routed database,
+  each on sign-off's parasitics of its starting database: round `eco`
+  splits clock nets with slow routed wires; round `eco2` delays early
+  clock leaves and splits a leaf with slow clock pins; round `eco3`
+  repairs slew, setup (by cell size and threshold only) and hold on the
+  routed and extracted clock tree. Each round legalizes with padding and
+  routes the changed nets and the nets beside moved cells. Release 1.0
+  and runs 20 and 21 were built with the earlier two-round stage, whose
+  rounds edited the clock and repaired in the same session. The route is a stage of its own that starts
   again after DRT-1231 with the failing pin's net routed again, gives
   guides to nets that the incremental global route left without one, and
   fails on any net without a wire.
@@ -282,16 +285,17 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 | `make model` | Murphi models of the ordering rules (installs `rumur`; outside CI) |
 | `make ci-flow` | Synthesis through placement and the project's flow checks |
 | `make finish` | The flow to the final database and GDS (run 12: about three hours from the clock tree on 15 threads) |
-| `make timing-final` | Routed timing of both modes from the flow's own SPEF (`TIMING_VARIANT=eco2` for the last ECO round's database) |
-| `make eco` | ECO round on the routed database (clock nets with slow wires split, slew, setup and hold), as the `eco` flow variant |
-| `make eco2` | Second ECO round on round `eco`'s database (early clock leaves delayed, a leaf with slow clock pins split, then the same repair), as the `eco2` variant |
+| `make timing-final` | Routed timing of both modes from the flow's own SPEF (`TIMING_VARIANT=eco3` for the last ECO round's database) |
+| `make eco` | First ECO round on the routed database: clock nets with slow wires split, as the `eco` flow variant |
+| `make eco2` | Second ECO round on round `eco`'s database: early clock leaves delayed, a leaf with slow clock pins split, as the `eco2` variant |
+| `make eco3` | Third ECO round on round `eco2`'s database: slew, setup and hold repair, as the `eco3` variant |
 | `make clock-check` | Clock insertion and skew at SS, TT and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make scan-flush`, `make xreset` | Scan flush and four-state reset on a database's netlist (`SCAN_ODB`) |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty per corner and pin order |
 | `make handoff-check`, `make handoff-model-check` | The views' own checks; the SS model's arcs against the block's timing (`-fail` targets show each failing on a damaged copy) |
 | `make pictures` | Layout and clock tree pictures of the final database |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | The whole build through both ECO rounds, the sign-off command and the own checks on round `eco2`'s final database |
+| `make signoff` | The whole build through the three ECO rounds, the sign-off command and the own checks on round `eco3`'s final database |
 | `make release` | `signoff run --release` on the final database that `make signoff` left, into `build/signoff/release` (does not rebuild) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only

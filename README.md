@@ -25,22 +25,25 @@ hand-off views were made from that database; `make handoff-check`
 passes, and `make handoff-model-check` **fails** on four outputs, whose
 SS model is up to 24.0 ps faster than the block (see "Open").
 
-This commit carries three flow changes that are not in release 1.0:
+This commit carries four flow changes that are not in release 1.0:
 port buffers placed at their pins (commit 1b4621a), which removes the
 cause of the model-check miss; the wire-length improver left out after
 legalization (commit 62723e3), which removes the dense placement bins of
-DR-07; and an ECO setup repair that only resizes cells (commit 8081cbe).
-A clean build of the first two (run 20, commit 3c6b2d9) ended with
-**SIGNOFF FAIL** on setup at SS (-35.2 ps) and hold at FF (-2.3 ps); its
-hand-off views pass the model check. The misses came from nets that the
-ECO repair reconnected and then timed without their wires; the third
-change removes that cause for the setup repair
-(`runs/2026-12-26_20_clean_build.rst`). Round `eco2` redone with it on
-run 20's database (run 21) met setup (+8.1 ps) and still missed hold at
-FF by 1.8 ps at one endpoint behind a split clock leaf
-(`runs/2026-12-26_21_eco2_resize_only.rst`). So the flow of this commit
-has not been built in full, and release 1.0 stays the signed-off
-database.
+DR-07; an ECO setup repair that only resizes cells (commit 8081cbe); and
+an ECO stage of three rounds, two that edit only the clock tree and one
+that then repairs slew, setup and hold on the routed and extracted tree
+(commits 843233a and 418ee01). A clean build of the first two (run 20,
+commit 3c6b2d9) ended with **SIGNOFF FAIL** on setup at SS (-35.2 ps)
+and hold at FF (-2.3 ps): the ECO repair timed nets that it had
+reconnected, and clock nets that its round had just split, without their
+wires (`runs/2026-12-26_20_clean_build.rst`). Run 21 redid round `eco2`
+with the resize-only setup repair (setup +8.1 ps, hold -1.8 ps,
+`runs/2026-12-26_21_eco2_resize_only.rst`). Run 22 added round `eco3`
+on run 21's routed database and gave **SIGNOFF PASS** (setup +14.0 ps at
+SS, hold +9.9 ps at FF, `runs/2026-12-26_22_eco3_repair_round.rst`); it
+is not a clean build and is not released. The flow of this commit has
+not been built from a clean checkout to the end, and release 1.0 stays
+the signed-off database.
 
 ## RTL freeze
 
@@ -221,14 +224,15 @@ Open:
   whose new nets the repair also timed without wires
   (`runs/2026-12-26_20_clean_build.rst` section 7). Commit 8081cbe
   limits the setup repair to resizing, which keeps every net's
-  parasitics; the hold repair and the clock splits still add buffers
-  whose wires only the margins cover. Run 21 redid round `eco2` with
-  that change on run 20's round-`eco` database: setup +8.1 ps at SS
-  (the repair read +16.6 ps), hold -1.8 ps at FF at the same endpoint,
-  where the split leaf's clock net has 18.5 fF and 19.1 ps of routed
-  wire that the repair saw as 3.6 fF and none. Routing and extracting a
-  round's clock edits before its hold repair is not written; the flow of
-  this commit has not been built from a clean checkout.
+  parasitics (run 21: setup +8.1 ps, hold still -1.8 ps at FF). Commit
+  843233a moves the repair into a round of its own after the clock
+  rounds; run 22 judged it on run 21's database: SIGNOFF PASS, setup
+  +14.0 ps, hold +9.9 ps, each within 2.7 ps of the repair's own reading.
+  The hold repair still inserts buffers whose new nets it times without
+  wire; the 12 ps hold margin covers them (2.2 ps used in run 22).
+- The clean build of this flow (run 23, `make signoff NUM_CORES=15` in a
+  clean clone of commit 418ee01) had not ended when this commit was made;
+  release 1.1 waits for it.
 
 ## Release 1.0
 

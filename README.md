@@ -231,8 +231,12 @@ Open:
   The hold repair still inserts buffers whose new nets it times without
   wire; the 12 ps hold margin covers them (2.2 ps used in run 22).
 - The clean build of this flow (run 23, `make signoff NUM_CORES=15` in a
-  clean clone of commit 418ee01) had not ended when this commit was made;
-  release 1.1 waits for it.
+  clean clone of commit 418ee01) had not ended when this commit was made:
+  its base flow (byte-identical to run 20's up to the global route,
+  setup -12.6 ps at SS) and round `eco` (14 clock nets split, 107 nets
+  routed again to 0 violations in 1 h 7 min) had ended, and round `eco2`
+  had started (`runs/2026-12-26_23_clean_build.rst`). Release 1.1 waits
+  for it.
 
 ## Release 1.0
 

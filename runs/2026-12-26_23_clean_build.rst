@@ -73,10 +73,44 @@ router, 25.6 GB at peak), from the legalized database at 01:17 UTC to
 the round's GDS at 02:28 UTC; wire length 435,460 um. Run 20's round
 ``eco`` went 3,302, 530, 426, 1, 0 in 1 h 17 min.
 
-4. State when this record was committed
+4. Round ``eco2``: clock balance only
+-------------------------------------
+
+The round read the clock at the slow corner as 191.0 to 273.6 ps before
+balance, delayed the clocks of bank 0's tag and way 3 data macros by one
+BUFx4f each (as in run 20), split one leaf for slew and resized one::
+
+    [INFO FLW-0980] 2 clock leaf drivers delayed
+    [INFO FLW-0983] clkbuf_2_1_0_u_miss_queue\/g_entry\[9\].answer_clk: 16 sinks up to 56.8 ps of slew, 35.6 um away, split
+    [INFO FLW-0981] clkbuf_4_1__f_u_bank0\/u_maint\/compute_clk: 5 sinks up to 61.0 ps of slew, BUFx16f_ASAP7_75t_SL
+    [INFO FLW-0971] 27 nets changed and are routed again, 20 of them on neighbours of moved cells
+    [INFO FLW-0986] 0 local nets given guides
+
+The route went 318, 162, 161, 0 violations in 1 h 10 min (25.7 GB at
+peak), to the round's GDS at about 03:52 UTC.
+
+5. Round ``eco3``: repair, started
+----------------------------------
+
+Sign-off's slack run on round ``eco2``'s database, the repair round's
+starting point::
+
+    fail setup/func/SS: -0.033799 ns (at least 0), u_bank0/u_data3/u_macro/rd_out[38] to u_bank0/u_maint/u_splitter/lower_entry[26]$_DFF_P_/D; 42 of 12407 endpoints miss, by 0.554 ns in all
+    fail hold/func/FF: -0.013561 ns (at least 0), u_bank0/u_maint/cap_tag[59]$_DFF_P_/QN to u_bank0/u_maint/res_upper_entry[52]$_DFF_P_/SI; 65 of 12399 endpoints miss, by 0.2291 ns in all
+
+The repair session (margins 15 ps setup, 12 ps hold) then read::
+
+    [INFO RSZ-0034] Found 12 slew violations.            (11 buffers inserted)
+    [INFO RSZ-0051] Resized 55 instances: 13 up, 0 up match, 0 down, 42 VT
+        final |       0 |      55 |        0 |      0 |     0 |    +0.0% |   16.253 | ...
+    [INFO RSZ-0032] Inserted 277 hold buffers.
+        final |       0 |     277 |            0 |    +0.2% |  12.009 |   0.000 | ...
+    [INFO FLW-0971] 1624 nets changed and are routed again, 1010 of them on neighbours of moved cells
+
+6. State when this record was committed
 ---------------------------------------
 
-At 02:35 UTC round ``eco2`` (clock balance) had started from round
-``eco``'s database; rounds ``eco2`` and ``eco3``, the sign-off run and
-the own checks had not run. No sign-off figure of the final database
-exists yet. The build goes on in the same folder with the same command.
+At 04:02 UTC round ``eco3``'s route of 1,624 nets had started; it, the
+sign-off run and the own checks had not ended. No sign-off figure of the
+final database exists yet. The build goes on in the same folder with the
+same command, from round ``eco3``'s route.

@@ -233,8 +233,11 @@ Open:
 - The clean build of this flow (run 23, `make signoff NUM_CORES=15` in a
   clean clone of commit 418ee01) had not ended when this commit was made:
   its base flow (byte-identical to run 20's up to the global route,
-  setup -12.6 ps at SS) and round `eco` (14 clock nets split, 107 nets
-  routed again to 0 violations in 1 h 7 min) had ended, and round `eco2`
+  setup -12.6 ps at SS) and the two clock rounds had ended (round `eco`:
+  14 clock nets split, 107 nets routed again to 0 violations; round
+  `eco2`: two macro clocks delayed, one leaf split, 27 nets routed
+  again), leaving setup -33.8 ps at SS and hold -13.6 ps at FF for the
+  repair round, whose repair read +16.3 ps and +12.0 ps and whose route
   had started (`runs/2026-12-26_23_clean_build.rst`). Release 1.1 waits
   for it.
 

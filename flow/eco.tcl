@@ -82,6 +82,58 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 if {"repair" in $eco_steps} {
+  # Wires of reconnected nets
+  # OpenSTA keeps sign-off's RC network on a net that the repair
+  # reconnects: a pin taken off the net leaves its node and the wire to it
+  # behind, and a new pin or a new net has no wire. After every repair step
+  # such nets get a Steiner estimate of their new wire, so that the next
+  # step and the readings below time them (run 23: a slew buffer took the
+  # far load of a scan flop's net, which kept 22.4 fF of its old wire; the
+  # hold repair read +45.7 ps on that flop's scan path, sign-off -0.2 ps).
+  # Every other net keeps sign-off's parasitics.
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+
+  proc pin_snapshot {} {
+    set snapshot {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set snapshot [$net getName] [net_pins $net]
+    }
+    return $snapshot
+  }
+
+  proc estimate_reconnected {step} {
+    set count 0
+    foreach net [get_nets -hierarchical *] {
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$db_net getName]
+      if {[dict exists $::pins_before $name] && [dict get $::pins_before $name] eq [net_pins $db_net]} {
+        continue
+      }
+      est::estimate_parasitic_net $net
+      incr count
+    }
+    sta::delays_invalid
+    set ::pins_before [pin_snapshot]
+    utl::info FLW 989 "$step: $count reconnected or new nets given estimated wires"
+  }
+
+  set pins_before [pin_snapshot]
+
   # Scan output buffers
   # A chain whose last flop drives its scan_out port directly gets a buffer
   # at the port, as every other output has.
@@ -110,27 +162,43 @@ if {"repair" in $eco_steps} {
   global_connect
 
   # Slew, then setup and hold
-  # No estimate here: the repair keeps sign-off's parasitics on every net
-  # whose pins it leaves as they are. A net that it creates or reconnects
-  # has no parasitics in this session, and the margins cover its wire (run
-  # 13: the repair read +5.2 ps of setup and +5 ps of hold, sign-off then
-  # -7.2 ps and -4.4 ps). The clock nets are all routed and extracted here,
-  # since the clock edits were routed in a round of their own (run 20: a
-  # clock leaf split in the same round as the hold repair reached its flops
-  # 29.5 ps later than the repair saw, against 12 ps of margin).
+  # The margins cover the difference between a reconnected net's estimated
+  # and routed wire (run 13, before the estimates: the repair read +5.2 ps
+  # of setup and +5 ps of hold, sign-off then -7.2 ps and -4.4 ps). The
+  # clock nets are all routed and extracted here, since the clock edits
+  # were routed in a round of their own (run 20: a clock leaf split in the
+  # same round as the hold repair reached its flops 29.5 ps later than the
+  # repair saw, against 12 ps of margin).
   set setup_margin [expr {[info exists ::env(KMTT_ECO_SETUP_MARGIN)] ? $::env(KMTT_ECO_SETUP_MARGIN) : 5}]
   set hold_margin  [expr {[info exists ::env(KMTT_ECO_HOLD_MARGIN)] ? $::env(KMTT_ECO_HOLD_MARGIN) : 5}]
   utl::info FLW 973 "repair margins: setup $setup_margin ps, hold $hold_margin ps"
   repair_design -slew_margin 10
+  estimate_reconnected "slew repair"
 
   # Setup repair by cell size and threshold only
   # A resized cell keeps its nets and their parasitics. A pin swap, a new or
-  # removed buffer or a clone reconnects a net, which then has no parasitics
-  # in this session and is timed without its wire (run 20: a swapped pin hid
-  # 72 ps of routed wire, the repair read +16.0 ps, sign-off -35.2 ps).
+  # removed buffer or a clone reconnects a net inside the repair, which
+  # then times it without its wire (run 20: a swapped pin hid 72 ps of
+  # routed wire, the repair read +16.0 ps, sign-off -35.2 ps).
   repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  estimate_reconnected "setup repair"
+
+  # Hold repair
+  # A hold buffer's new net is timed without its wire in the pass that
+  # inserts it. The pass is repeated on the estimated wires until the worst
+  # hold slack reads at least the margin, at most three times.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    estimate_reconnected "hold repair pass $pass"
+    set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    utl::info FLW 990 [format "hold repair pass %d: worst hold slack %.1f ps on estimated wires" $pass $worst_hold]
+    if {$worst_hold >= $hold_margin - 0.05} {
+      break
+    }
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 # Supplies of the new clock buffers
 global_connect

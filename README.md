@@ -230,16 +230,21 @@ Open:
   +14.0 ps, hold +9.9 ps, each within 2.7 ps of the repair's own reading.
   The hold repair still inserts buffers whose new nets it times without
   wire; the 12 ps hold margin covers them (2.2 ps used in run 22).
-- The clean build of this flow (run 23, `make signoff NUM_CORES=15` in a
-  clean clone of commit 418ee01) had not ended when this commit was made:
-  its base flow (byte-identical to run 20's up to the global route,
-  setup -12.6 ps at SS) and the two clock rounds had ended (round `eco`:
-  14 clock nets split, 107 nets routed again to 0 violations; round
-  `eco2`: two macro clocks delayed, one leaf split, 27 nets routed
-  again), leaving setup -33.8 ps at SS and hold -13.6 ps at FF for the
-  repair round, whose repair read +16.3 ps and +12.0 ps and whose route
-  had started (`runs/2026-12-26_23_clean_build.rst`). Release 1.1 waits
-  for it.
+- The clean build of commit 418ee01 (run 23, `make signoff
+  NUM_CORES=15` in a clean clone, resumed once in the same folder) gave
+  **SIGNOFF FAIL** on one hold endpoint at FF, by 0.2 ps (a scan shift
+  between neighbouring flops of the two banks' result registers). Every
+  other check passed (setup +16.8 ps at SS, against the repair's reading
+  of +16.3 ps; skew 68.5 ps at SS; clock-pin slew 57.6 ps at TT), and so
+  did every own check. The repair's slew step had given the flop's far
+  load a buffer, but OpenSTA kept the net's old SPEF wire (22.4 fF), so
+  the hold repair read the path at +45.7 ps
+  (`runs/2026-12-26_23_clean_build.rst` sections 7 to 9). Commit 3ab54fa
+  gives every reconnected or new net a Steiner estimate of its wire after
+  each repair step and repeats the hold repair on the estimates. Run 24
+  (round `eco3` of 3ab54fa on run 23's round `eco2` database) and run 25
+  (a clean build of the fixed flow) had not ended when this commit was
+  made. Release 1.1 waits for them.
 
 ## Release 1.0
 

@@ -480,7 +480,13 @@ reached its flops 29.5 ps later at FF than the repair saw, and one hold
 endpoint missed by 2.3 ps. The clock rounds now change only clock nets,
 each is routed and extracted by sign-off before the next, and the third
 round (``eco3``) repairs slew, setup and hold on a tree whose every net
-carries sign-off's parasitics.
+carries sign-off's parasitics. A data net that the repair reconnects
+keeps the SPEF wire of the pins that it lost, and a new net has none, so
+after each repair step those nets get a Steiner estimate of their wire
+and the hold repair is repeated on the estimates (run 23: a slew buffer
+took the far load of a scan flop's net, the net kept 22.4 fF of old wire
+in the session, and the path that the hold repair read at +45.7 ps
+signed off at -0.2 ps).
 
 The repair on the routed tree is a correction. A later build moves it
 into the clock stage: balance the leaves on wires routed like the

@@ -88,18 +88,17 @@ port buffer's delay into the pin's own load, plus its delay into each load
 of the table, so a load left in the arrival is counted twice (the models
 of run 16 were 18 to 22 ps above the block on every output). The wire
 from the port buffer to the pin is not in the table either, so an output
-whose buffer lies far from its pin is optimistic. On release 1.0's
-database (run 18; run 16 gave the same) the input arcs agree to 0.0 ps and
-the outputs with their buffer at the pin to 1.6 ps, but four outputs
-fail: ``tx_rsp_valid``, ``miss_valid``,
-``miss_va_page[10]`` and ``inv_done``, whose buffers lie 38 to 58 um from
-their pins, are 7.8 to 24.0 ps faster in the model than in the block
-(``runs/2026-12-26_18_handoff.txt``).
-From commit 1b4621a the flow places every port buffer at its pin (the
-placed-design check fails on one over 10 um away), which removes this
-wire; that flow is not yet routed. For a database made before it, the top
-times the block's outputs flat with the netlist and SPEF, or adds 25 ps
-to every clock-to-output arc of the models.
+whose buffer lies far from its pin is optimistic. The flow places every
+port buffer at its pin from commit 1b4621a (the placed-design check fails
+on one over 10 um away). On release 1.1's database (run 24) every arc of
+the SS model is within 1.4 ps of the block at both loads
+(``runs/2026-12-27_24_handoff.txt``). Release 1.0's database (run 18)
+predates that change: four of its outputs (``tx_rsp_valid``,
+``miss_valid``, ``miss_va_page[10]`` and ``inv_done``), whose buffers lie
+38 to 58 um from their pins, are 7.8 to 24.0 ps faster in its model than
+in the block (``runs/2026-12-26_18_handoff.txt``). A top that still uses
+release 1.0 times those outputs flat with the netlist and SPEF, or adds
+25 ps to every clock-to-output arc of its models.
 
 3. Clocks and port budgets
 --------------------------
@@ -123,18 +122,18 @@ block against it.
 
 The block's own clock check (``make clock-check``) measured the following
 insertion delays from the clock ports to every flop and macro clock pin
-on release 1.0's final database (run 18) with its extracted SPEF, in both
+on release 1.1's final database (run 24) with its extracted SPEF, in both
 modes alike.
 
 ==========  ======  ========  =========  ========  =========
 Clock       Corner  Earliest  Mean       Latest    Skew
 ==========  ======  ========  =========  ========  =========
-clk         SS      215.9 ps  248.1 ps   294.1 ps  78.1 ps
-clk         TT      165.7 ps  191.7 ps   227.6 ps  61.8 ps
-clk         FF      139.2 ps  162.5 ps   193.4 ps  54.2 ps
-ring_clk    SS       57.7 ps   60.8 ps    63.3 ps   5.6 ps
-ring_clk    TT       43.7 ps   46.7 ps    49.1 ps   5.4 ps
-ring_clk    FF       35.9 ps   39.1 ps    41.4 ps   5.5 ps
+clk         SS      205.1 ps  233.8 ps   273.6 ps  68.5 ps
+clk         TT      158.3 ps  180.4 ps   211.6 ps  53.3 ps
+clk         FF      133.7 ps  152.8 ps   178.9 ps  45.2 ps
+ring_clk    SS       57.3 ps   60.2 ps    62.7 ps   5.4 ps
+ring_clk    TT       43.4 ps   46.2 ps    48.6 ps   5.2 ps
+ring_clk    FF       35.7 ps   38.6 ps    41.1 ps   5.3 ps
 ==========  ======  ========  =========  ========  =========
 
 The port budgets below count from the mean arrival, so the top's
@@ -193,8 +192,9 @@ on the M9 pins. The netlist has no supply ports.
 5. Supply
 ---------
 
-The block draws 58.0 mW at TT (0.70 V) in the workload of run 18, of
-which the ten SRAM macros take 49.0 mW, so each rail carries 83 mA. The
+The block draws 58.0 mW at TT (0.70 V) in the workload of run 24 (57.95
+mW), of which the ten SRAM macros take 49.0 mW, so each rail carries
+83 mA. The
 specification allows 3% of static drop, 21 mV a rail, and the drops of the
 top and of the block add.
 
@@ -204,15 +204,15 @@ The block is signed off with the feed model of section 5.5.1 of
 at 45.8 um over the block, which gives each net a bump every 64.8 um in x
 and y, and each bump feeds one 1.8 x 1.8 um point on the nearest M9 strap
 of its net. Sign-off's ``ir`` gives the following drops with the grid of
-``flow/pdn.tcl``: with the bump model on run 18's final database (run 16
-the same), and
+``flow/pdn.tcl``: with the bump model on run 24's final database (run 18:
+VSS 2.21%, VDD 1.53%), and
 with the default feed on run 08's routed database with its grid replaced
 by this one.
 
 =======================================  ===============  ===============
 Feed                                     VSS              VDD
 =======================================  ===============  ===============
-Bump model (``[power]`` sources)         2.21% (15.5 mV)  1.53% (10.7 mV)
+Bump model (``[power]`` sources)         2.09% (14.6 mV)  1.64% (11.5 mV)
 Every M9 pin along its length (default)  0.47% (3.3 mV)   0.43% (3.0 mV)
 =======================================  ===============  ===============
 
@@ -234,15 +234,21 @@ The top must therefore provide the following.
 - A top whose bump map is sparser, or offset from the model's, gives its
   bump points to the block so that ``ir`` is run again with them.
 
-6. Views of release 1.0
+6. Views of release 1.1
 -----------------------
 
-Release 1.0 of the views was made by ``make handoff`` (commit e82a21d)
-from the final database of run 18: ``make signoff`` from a clean checkout
-of commit fe66f82, round ``eco2`` of the ECO stage, routed to GDS with 0
-router violations and 0 judged DRC markers. The whole ``signoff run`` in
-both modes and the release run passed every check on it (SIGNOFF PASS;
-the README gives the figures). The views carry that run's clock tree
-(section 3) and the supply pins of section 4. ``make handoff-check``
-passed on them (664 signal pins in the abstract, the netlist and the pin
-order). ``make handoff-model-check`` fails on four outputs (section 2).
+Release 1.1 of the views was made by ``make handoff`` (commit 0ee7ce9)
+from the final database of run 24: the clean build of commit 418ee01
+(run 23) through round ``eco2`` of the ECO stage, then round ``eco3``,
+the sign-off run and the own checks by ``make signoff`` of commit
+3ab54fa, routed to GDS with 0 router violations and 0 judged DRC
+markers. The whole ``signoff run`` in both modes and the release run
+passed every check on it (SIGNOFF PASS; the README gives the figures).
+The views carry that run's clock tree (section 3) and the supply pins of
+section 4. ``make handoff-check`` passed on them (664 signal pins in the
+abstract, the netlist and the pin order), and ``make
+handoff-model-check`` passed (section 2).
+
+Release 1.0 was made by ``make handoff`` (commit e82a21d) from run 18's
+final database, a clean build of commit fe66f82. Its model check fails on
+four outputs (section 2).

@@ -136,7 +136,21 @@ over 75% of raw tracks, worst 84.0%), ``_placement.png`` and
 51,166 instances without fill (1,100 hold buffers, 1,089 clock tree
 cells), SLVT 2.3%.
 
-4. What stays open
+5. Flow timing and the record
+-----------------------------
+
+``make timing-final TIMING_VARIANT=eco3 NUM_CORES=4``, the flow's own
+timing on its own extraction of the final database, read setup +17.4 ps
+(sign-off +17.4 ps at SS) and hold +11.0 ps over both corners (sign-off
++9.9 ps at FF). The 1.1 ps of hold was not traced to its endpoint.
+
+The record run, without CI in its environment, gave SIGNOFF PASS (27
+passed, ``record`` not applicable) and wrote 21 figures. They replace
+release 1.0's in ``runs/signoff.csv``, so that CI and later release runs
+compare with release 1.1: setup 0.017426 ns, hold 0.009909 ns, power
+57.95 mW, wire 435,469 um, cell area 6,201.0 um2.
+
+6. What stays open
 ------------------
 
 This database comes from a clean build of 418ee01 through round

@@ -7,16 +7,16 @@ klamath_mtt,bench_uncontended_latency_cycles,5
 klamath_mtt,bench_workload_end_ns,29545.8
 klamath_mtt,bench_workload_maintenance_percent,5.17
 klamath_mtt,bench_workload_start_ns,7305.8
-klamath_mtt,cell_area_um2,6238.88
+klamath_mtt,cell_area_um2,6201.01
 klamath_mtt,core_area_um2,26845.9
 klamath_mtt,die_area_um2,28319.3
 klamath_mtt,excepted_endpoints,3386
 klamath_mtt,exceptions,10
-klamath_mtt,hold_slack_ns,0.010635
+klamath_mtt,hold_slack_ns,0.009909
 klamath_mtt,max_delays_ns,11.111
 klamath_mtt,period_ns,1.111
-klamath_mtt,power_mw,58.0035
-klamath_mtt,setup_slack_ns,0.008307
+klamath_mtt,power_mw,57.9516
+klamath_mtt,setup_slack_ns,0.017426
 klamath_mtt,synth_cells,44543
 klamath_mtt,timed_endpoints,25324
-klamath_mtt,wire_length_um,430471
+klamath_mtt,wire_length_um,435469

@@ -21,9 +21,11 @@ empty HOME, its own build folder). `make signoff` of commit 3ab54fa then
 redid the third ECO round, the sign-off run and the own checks in a
 clone that held those databases (`runs/2026-12-27_24_eco3_estimates.rst`).
 The two commits differ only in the repair branch of `flow/eco.tcl`, which
-the first two rounds do not enter, and in the records. So the database is
-the one that a clean build of 3ab54fa makes, but no clean build of
-3ab54fa had ended at this commit. That build (run 25) has been started.
+the first two rounds do not enter, and in the records. A clean build of
+3ab54fa therefore runs the same scripts on the same inputs up to round
+`eco2`, and that part of the flow repeated byte for byte between runs 20
+and 23. Still, no clean build of 3ab54fa had ended at this commit. That
+build (run 25) has been started.
 Release 1.0 (run 18, commit fe66f82) was a clean build of the earlier flow.
 
 Run 23, the clean build of 418ee01, ended with **SIGNOFF FAIL** on one
@@ -219,7 +221,9 @@ and `make handoff-model-check` passed: every arc of the SS model is within
 1.4 ps of the block's own timing for 23 ports at both loads
 (`runs/2026-12-27_24_handoff.txt`). `doc/integration.rst` gives the
 views, corners, insertion delays, port budgets, pins and the supply feed
-that the top must provide.
+that the top must provide. A record run on the same database
+(`signoff run ... --record`) wrote release 1.1's figures into
+`runs/signoff.csv`, against which CI and later release runs compare.
 
 ## Release 1.0
 

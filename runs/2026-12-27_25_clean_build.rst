@@ -1,0 +1,56 @@
+..
+   ==========================================================================
+   2026-12-27_25_clean_build.rst : make signoff from a clean checkout, 3ab54fa flow
+   ==========================================================================
+
+Run 25: ``make signoff`` from a clean checkout of the released flow (under way)
+===============================================================================
+
+Run 25 builds the flow of release 1.1 from a clean clone in its own build
+folder, HOME empty, CI=true, 15 threads. This record holds what had ended
+when it was committed. The build goes on in the same folder.
+
+1. How it was run
+-----------------
+
+The clone was made from commit 3b33bc4 at 06:19 UTC, before the fix of
+run 23's hold miss existed, so that synthesis, placement, the clock tree
+and the global route could run while the fix was written. Run 24's route
+was then on the machine, and a detailed route of this block takes 25 GB
+of the machine's 47 GB. So the build ran in two invocations in the same
+folder.
+
+==========  =====================================================  =====================
+Start, UTC  Command                                                Stages
+==========  =====================================================  =====================
+06:19       ``make cts NUM_CORES=15``, then ORFS's ``grt`` target  synthesis to global
+            with the arguments that ``make route`` gives ORFS      route
+08:11       ``git pull`` to commit 0ee7ce9, then ``make signoff    detailed route, ECO
+            NUM_CORES=15``, once run 24's route had ended          rounds, sign-off
+==========  =====================================================  =====================
+
+Between 3b33bc4 and 0ee7ce9 only ``flow/eco.tcl`` (its repair branch),
+``doc/plan.rst`` and the records changed. No stage before the ECO stage
+reads them, and make found those stages current after the pull.
+
+2. Base flow
+------------
+
+The synthesized netlist, the placed and the clock-tree databases and the
+global route's guides (``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``,
+``route.guide``) are byte-identical to run 20's (and so to run 23's)::
+
+    [INFO FLW-0940] port buffers: 607 moved to their pins, 5858 um in all
+    [INFO RSZ-0032] Inserted 1477 hold buffers.          (clock tree stage)
+    [INFO GRT-0018] Total wirelength: 521263 um
+    [INFO RSZ-0032] Inserted 189 hold buffers.           (global route stage)
+
+Synthesis to the global route took 30 min. The detailed route started at
+08:12 UTC with run 20's first count (18,649 violations).
+
+3. State when this record was committed
+---------------------------------------
+
+The base detailed route was in its first iterations. No round of the
+ECO stage and no sign-off figure of this build exists yet. The build
+resumes with ``make signoff NUM_CORES=15`` in the same folder.

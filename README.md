@@ -169,7 +169,8 @@ Open:
   3ab54fa or later): run 25, started in a clean clone of 3b33bc4 and
   brought to main's commit by `git pull` before its detailed route (the
   files that the stages before the ECO stage read are the same), had
-  reached its base detailed route when this commit was made. Until it
+  reached its base detailed route when this commit was made
+  (`runs/2026-12-27_25_clean_build.rst`). Until it
   ends with SIGNOFF PASS, release 1.1 rests on run 24 as described above.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no

@@ -162,7 +162,9 @@ Closed at this commit:
   135 s, early sign-off 68 s, clock gates 157 s; 62723e3 and 9036b1a ran
   beside a 15-thread route, which took their flow through placement to
   1,075 s and 1,369 s). The landing check of commit 3b33bc4 passed in
-  1,098 s.
+  1,098 s. A clean clone of commit 5673e20 (HOME empty, CI=true) passed
+  in 1,485 s beside run 25's 15-thread detailed route (flow through
+  placement 1,223 s).
 
 Open:
 - `make signoff` from a clean checkout of the released flow (commit

@@ -43,6 +43,7 @@ signoff-own:
 	$(MAKE) --no-print-directory clock-check CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(basename $(FINAL_ODB)).spef
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) --no-print-directory xreset SCAN_ODB=$(FINAL_ODB)
+	KMTT_ODB=$(FINAL_ODB) KMTT_NETLIST=$(FINAL_RESULTS)/6_final.v $(OPENROAD_CHECK) scripts/check_macro_views.tcl
 
 signoff: eco3
 	status=0; \

@@ -60,16 +60,20 @@ timing:
 	done
 
 # Routed timing of both modes with the flow's own extraction, to set
-# against sign-off's
-# TIMING_VARIANT = eco reads the ECO's final database instead.
+# against sign-off's, one session a corner as sign-off times them: with
+# both corners loaded, the port delays' reference pins take mixed
+# latencies (run 24: hold 0.15 ps below the FF session's).
+# TIMING_VARIANT = eco3 reads the ECO's final database instead.
 TIMING_VARIANT ?= base
 
 timing-final:
 	for mode in func shift; do \
-	  KMTT_STAGE=6_final KMTT_MODE=$$mode \
-	  KMTT_SPEF=$(FLOW_BUILD)/results/asap7/klamath_mtt/$(TIMING_VARIANT)/6_final.spef \
-	  $(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$mode || exit 1; \
+	  for corner in slow fast; do \
+	    KMTT_STAGE=6_final KMTT_MODE=$$mode \
+	    KMTT_SPEF=$(FLOW_BUILD)/results/asap7/klamath_mtt/$(TIMING_VARIANT)/6_final.spef \
+	    $(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) CORNERS=$$corner run \
+	      RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner || exit 1; \
+	  done; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -116,6 +120,7 @@ flow-checks-fail:
 	@$(call expect_fail,slvt_over,KMTT_ODB=$(FLOW_CASES)/slvt_over.odb $(OPENROAD_CHECK) scripts/count_cells.tcl)
 	@$(call expect_fail,macro_256x256_layout,KMTT_ODB=$(FLOW_CASES)/macro_256x256.odb KMTT_NETLIST=$(SYNTH_NETLIST) $(OPENROAD_CHECK) scripts/check_macro_views.tcl)
 	@$(call expect_fail,macro_256x256_netlist,KMTT_ODB=$(PLACED_ODB) KMTT_NETLIST=$(CASES)/netlist_256x256.v $(OPENROAD_CHECK) scripts/check_macro_views.tcl)
+	@$(call expect_fail,macro_256x256_final_netlist,KMTT_ODB=$(PLACED_ODB) KMTT_NETLIST=$(CASES)/netlist_final_256x256.v $(OPENROAD_CHECK) scripts/check_macro_views.tcl)
 	@$(call expect_fail,unmatched_port,KMTT_ODB=$(PLACED_ODB) KMTT_SDC=$(CURDIR)/$(CASES)/unmatched_port.sdc $(CONSTRAINT_RUN))
 	@$(call expect_fail,unconstrained_outputs,KMTT_ODB=$(PLACED_ODB) KMTT_SDC=$(CURDIR)/$(CASES)/unconstrained_outputs.sdc $(CONSTRAINT_RUN))
 

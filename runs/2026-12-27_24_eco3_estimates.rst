@@ -142,7 +142,42 @@ cells), SLVT 2.3%.
 ``make timing-final TIMING_VARIANT=eco3 NUM_CORES=4``, the flow's own
 timing on its own extraction of the final database, read setup +17.4 ps
 (sign-off +17.4 ps at SS) and hold +11.0 ps over both corners (sign-off
-+9.9 ps at FF). The 1.1 ps of hold was not traced to its endpoint.
++9.9 ps at FF). The 1.1 ps of hold was traced later on the same
+database. Sign-off's worst hold endpoint is an input port path::
+
+    Startpoint: fill_desc[59] (input port clocked by clk)
+    Endpoint: u_fill_in/ans_set_frame[21]$_DFFE_PP_
+                                  0.1307 ^ u_bank1/u_maint/u_promoter/free_way[1]$_SDFF_PN0_/CLK
+                                  0.1307 v input external delay
+                                  0.0099   slack (MET)
+
+The port delays count from a reference pin that ``at_mean_arrival``
+picks at the mean clock arrival when the SDC is read. Sign-off reads the
+SPEF before the SDC, and again after it. The flow's timing script read
+the SDC first, so it picked its reference pin on unannotated delays, and
+its worst hold endpoint was a scan input at +11.0 ps. Read in sign-off's
+order, FF hold was +9.91 ps on the same endpoint as sign-off, with the
+flow's SPEF and with sign-off's alike. With the slow and fast corners in
+one session it was +9.76 ps, because the reference pin's latency mixes
+the corners. ``make timing-final`` now reads the SPEF before and after
+the SDC, one session a corner, and read on this database:
+
+======  ==========  ==========  ==================
+Mode    Corner      Setup, ps   Hold, ps
+======  ==========  ==========  ==================
+func    slow (SS)   +17.4       +23.4
+func    fast (FF)   +214.3      +9.9
+shift   slow (SS)   +5,160.8    +33.8
+shift   fast (FF)   +5,384.6    +11.7
+======  ==========  ==========  ==================
+
+In func mode these equal sign-off's figures (setup +17.4 ps SS, hold
++9.9 ps FF and +23.4 ps SS). In shift mode the flow leaves the registers
+behind clock gates untimed (README), so its setup differs from sign-off's
++5,133 ps. The ECO's repair session (``flow/eco.tcl``) also reads the SDC
+before the SPEF, so its port-path hold reads up to about 1 ps better than
+sign-off's. That order was not changed in this release, because run 25,
+the clean build of the released flow, runs the ECO stage as it stands.
 
 The record run, without CI in its environment, gave SIGNOFF PASS (27
 passed, ``record`` not applicable) and wrote 21 figures. They replace

@@ -100,7 +100,7 @@ clean checkout of commit fe66f82) is in the next column.
 | Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | same | `make scan-flush`, `scripts/check_scan.tcl` |
 | Control outputs after reset | known | 9 of 9 known, four-state Icarus | same | `make xreset` |
 | SLVT share | at most 25% | 2.3% (1,174 of 51,156) | 2.2% (1,148 of 51,592) | `scripts/count_cells.tcl` |
-| No 256x256 macro | none | none in the synthesized netlist or the final layout | same | `scripts/check_macro_views.tcl`, `make handoff-check` |
+| No 256x256 macro | none | none in the synthesized and final netlists or the final layout; eight 256x64 and two 256x128 in each | none in the synthesized netlist or the final layout | `scripts/check_macro_views.tcl`, `make handoff-check` |
 | Signals on M1 to M7, power on M8 and M9 | met | met | met | signoff routing |
 | Routing | no violation | 0 router violations, no open or short | same | signoff routing, the router |
 | DRC | no class beyond a stock block's | 0 markers judged | same | signoff drc |
@@ -154,6 +154,16 @@ Closed at this commit:
   checks on it (section "Release 1.1").
 - DR-07: 0 of 736 placement bins over 60% on release 1.1's placement
   (worst 58.9%), routed and signed off.
+- Flow timing against sign-off: `make timing-final` reads the SPEF before
+  and after the constraints, one session a corner, in sign-off's order.
+  On run 24's final database it read setup +17.4 ps at SS, hold +9.9 ps
+  at FF and +23.4 ps at SS, equal to sign-off (the earlier order read
+  hold +11.0 ps, with its reference pins picked on unannotated delays).
+- `scripts/check_macro_views.tcl` reads the final netlist's format too
+  and requires eight 256x64 and two 256x128 macros in the netlist and
+  the layout. On run 24's final netlist it read 45,558 instances and
+  passed; the bad case `tests/cases/flow/netlist_final_256x256.v` fails
+  it. `make signoff` runs it on the final database from commit 67355a1.
 - CI: clean clones of commits dcf689e, fd1b057, 62723e3, 9036b1a and
   becaf01 passed `.ci/run` (HOME empty, CI=true): `ci: 6 passed, 0
   failed` in 861 s, 846 s, 1,296 s, 1,659 s and 981 s (becaf01 alone on
@@ -193,9 +203,13 @@ Open:
 - The repair round's estimate is a Steiner tree on the platform's layer
   RC, not the routed wire; its 12 ps hold margin covers the difference
   (run 24: 2.1 ps of it used).
-- `scripts/check_macro_views.tcl` reads only the synthesized netlist's
-  format; on the final netlist that OpenROAD writes it reads no instance
-  and fails. The final layout passes it on run 24.
+- The ECO's repair session (`flow/eco.tcl`) reads the constraints
+  before the SPEF, so its port delays count from reference pins picked on
+  unannotated delays. In that order the flow's timing of run 24's final
+  database read its worst hold 1.1 ps better than sign-off (+11.0
+  against +9.9 ps), within the round's 12 ps hold margin. The order is
+  kept until run 25, the clean build of the ECO stage as it stands, has
+  ended.
 - A clean build takes about 7 h 45 min of stage time here to the end of
   `make signoff` on 15 threads (run 23: synthesis to global route about
   30 min, base detailed route 2 h 34 min, each ECO round 1 h 20 min to
@@ -283,7 +297,7 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 | `make model` | Murphi models of the ordering rules (installs `rumur`; outside CI) |
 | `make ci-flow` | Synthesis through placement and the project's flow checks |
 | `make finish` | The flow to the final database and GDS (run 12: about three hours from the clock tree on 15 threads) |
-| `make timing-final` | Routed timing of both modes from the flow's own SPEF (`TIMING_VARIANT=eco3` for the last ECO round's database) |
+| `make timing-final` | Routed timing of both modes from the flow's own SPEF, one session a corner (`TIMING_VARIANT=eco3` for the last ECO round's database) |
 | `make eco` | First ECO round on the routed database: clock nets with slow wires split, as the `eco` flow variant |
 | `make eco2` | Second ECO round on round `eco`'s database: early clock leaves delayed, a leaf with slow clock pins split, as the `eco2` variant |
 | `make eco3` | Third ECO round on round `eco2`'s database: slew, setup and hold repair, as the `eco3` variant |

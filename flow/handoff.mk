@@ -120,34 +120,47 @@ handoff-check-fail:
 	@$(call handoff_case,lef_pin_wrong_edge)
 	@$(call handoff_case,lib_ring_clk_data)
 
-# The SS timing model against the block's own timing of the same paths
-# (scripts/check_liberty_model.tcl), in a session that loads SS alone.
-# Outputs are checked at the table's first load and at its fourth
-# (11.52 fF), above the 8 fF that the constraints give.
+# Each corner's timing model against the block's own timing of the same
+# paths (scripts/check_liberty_model.tcl), in a session that loads that
+# corner alone. Outputs are checked at the table's first load and at its
+# fourth (11.52 fF), above the 8 fF that the constraints give.
 HANDOFF_MODEL_LOADS := 0 3
 
 handoff_model_run = . $(HANDOFF_ENV) && KMTT_ROOT=$(CURDIR) KMTT_ODB=$(HANDOFF_DB) \
-  KMTT_SPEF=$(HANDOFF_SPEF) KMTT_LIB=$(1)/klamath_mtt_ss.lib KMTT_LOAD_INDEX=$(2) \
+  KMTT_SPEF=$(HANDOFF_SPEF) KMTT_LIB=$(1)/klamath_mtt_$(3).lib KMTT_MODEL_CORNER=$(3) \
+  KMTT_LOAD_INDEX=$(2) \
   openroad -no_init -no_splash -exit -threads $(HANDOFF_CORES) scripts/check_liberty_model.tcl
 
 handoff-model-check:
-	status=0; for index in $(HANDOFF_MODEL_LOADS); do \
-	  set -o pipefail; ( $(call handoff_model_run,$(HANDOFF_VIEWS),$$index) ) 2>&1 | grep -v -E '^\[WARNING|^read_' \
-	    | tee $(HANDOFF_LOGS)/model_check_$$index.log || status=1; \
-	done; exit $$status
+	status=0; for corner in $(HANDOFF_CORNERS); do for index in $(HANDOFF_MODEL_LOADS); do \
+	  set -o pipefail; ( $(call handoff_model_run,$(HANDOFF_VIEWS),$$index,$$corner) ) 2>&1 | grep -v -E '^\[WARNING|^read_' \
+	    > $(HANDOFF_LOGS)/model_check_$${corner}_$$index.log || status=1; \
+	  tail -n 1 $(HANDOFF_LOGS)/model_check_$${corner}_$$index.log | sed "s/^/$$corner, load index $$index: /"; \
+	done; done; exit $$status
 
-# The bad case must be flagged on the damaged arc itself, since the good
-# views may fail on other arcs (see the README).
+# The bad cases must be flagged on the damaged arcs themselves, since the
+# good views may fail on other arcs.
+# model_setup_shifted: one SS setup arc made 50 ps too small.
+# model_ff_two_corners: the FF model written in a session that also loads
+# SS, which gives it the slow corner's clock-to-output.
 handoff-model-check-fail:
 	rm -rf $(HANDOFF_CASES)/model_setup_shifted && mkdir -p $(HANDOFF_CASES)/model_setup_shifted
 	for file in $(HANDOFF_FILES); do ln -s $(HANDOFF_VIEWS)/$$file $(HANDOFF_CASES)/model_setup_shifted/$$file; done
 	KMTT_VIEWS=$(HANDOFF_CASES)/model_setup_shifted tclsh tests/cases/flow/handoff_model_setup_shifted.tcl
-	if $(call handoff_model_run,$(HANDOFF_CASES)/model_setup_shifted,0) > $(HANDOFF_CASES)/model_setup_shifted.log 2>&1; then \
+	if $(call handoff_model_run,$(HANDOFF_CASES)/model_setup_shifted,0,ss) > $(HANDOFF_CASES)/model_setup_shifted.log 2>&1; then \
 	  echo "model_setup_shifted: the check passed a bad input"; exit 1; \
 	fi
 	grep -E '^tx_rsp_ready +setup to clk .*FAIL' $(HANDOFF_CASES)/model_setup_shifted.log || \
 	  { echo "model_setup_shifted: the damaged arc was not flagged"; exit 1; }
 	@echo "model_setup_shifted: failed as it should, on the damaged arc"
+	rm -rf $(HANDOFF_CASES)/model_ff_two_corners && mkdir -p $(HANDOFF_CASES)/model_ff_two_corners
+	$(call handoff_run,model_ff_two_corners,tests/cases/flow/handoff_model_ff_two_corners.tcl,KMTT_CORNERS='ss ff' KMTT_CASE_LIB=$(HANDOFF_CASES)/model_ff_two_corners/klamath_mtt_ff.lib)
+	if $(call handoff_model_run,$(HANDOFF_CASES)/model_ff_two_corners,0,ff) > $(HANDOFF_CASES)/model_ff_two_corners.log 2>&1; then \
+	  echo "model_ff_two_corners: the check passed a bad input"; exit 1; \
+	fi
+	grep -E '^tx_rsp_valid +clk to tx_rsp_valid, rise .*FAIL' $(HANDOFF_CASES)/model_ff_two_corners.log || \
+	  { echo "model_ff_two_corners: the slow clock-to-output was not flagged"; exit 1; }
+	@echo "model_ff_two_corners: failed as it should, on its clock-to-output arcs"
 
 handoff-clean:
 	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_BUILD)/db $(HANDOFF_LOGS) $(HANDOFF_CASES) \

@@ -1,13 +1,14 @@
 # ============================================================================
-# check_liberty_model.tcl : the SS timing model against the block's timing
+# check_liberty_model.tcl : a timing model against the block's timing
 # ============================================================================
 
 # Run by make handoff-model-check in an OpenROAD session that loads the
-# SS corner alone (flow/handoff_load.tcl with KMTT_CORNERS=ss), the
-# hand-off database and its SPEF. KMTT_LIB names the model to check.
+# model's corner alone (KMTT_MODEL_CORNER: ss, tt or ff, through
+# flow/handoff_load.tcl), the hand-off database and its SPEF. KMTT_LIB
+# names the model to check.
 #
 # For a few ports of each interface, the arc of the model is set against
-# the block's own timing of the same path at SS:
+# the block's own timing of the same path at that corner:
 #   output   clock-to-output (rising_edge, cell_rise and cell_fall at the
 #            load of the table's index KMTT_LOAD_INDEX, counted from 0)
 #            against the arrival at the port from the clock port, with
@@ -36,7 +37,7 @@ set ports {
 }
 
 # The SPEF is read after the ports' loads are set (flow/handoff_load.tcl).
-set ::env(KMTT_CORNERS)    ss
+set ::env(KMTT_CORNERS)    $::env(KMTT_MODEL_CORNER)
 set ::env(KMTT_SPEF_LATER) 1
 source $::env(KMTT_ROOT)/flow/handoff_load.tcl
 
@@ -198,7 +199,7 @@ foreach check $checks {
   }
 }
 
-puts "output loads at the table's index $load_index"
+puts "model $::env(KMTT_LIB) at corner $::env(KMTT_MODEL_CORNER), output loads at the table's index $load_index"
 puts [format "%-18s %-26s %10s %10s %8s" port arc "model ps" "block ps" "diff ps"]
 foreach result $results {
   lassign $result port arc model block

@@ -73,14 +73,16 @@ derates aside. The models therefore carry no on-chip variation, and the
 top applies its own derates to the block's arcs. The shift mode has no
 model.
 
-``make handoff-model-check`` holds the SS model to the block: for 23 ports
+``make handoff-model-check`` holds each model to the block: for 23 ports
 of every interface it sets each arc of the model against the block's own
-timing of the same path on the final database at SS, timed as the model
-is written (no driving cells, output loads, derates or clock uncertainty;
+timing of the same path on the final database at the model's corner, in a
+session that loads that corner alone, timed as the model is written (no driving cells, output loads, derates or clock uncertainty;
 on an output the load of the table's first and fourth index, 1.44 and
 11.52 fF; on an input an input delay of 0), with a tolerance of 5 ps.
 ``make handoff-model-check-fail`` shows it flagging a setup arc made 50 ps
-too small.
+too small, and an FF model written with SS also loaded, whose
+clock-to-output arcs take the slow corner's delays (up to 146 ps over the
+block at FF on release 1.1) and would hide hold misses at the top.
 
 The models are written without the constraints' 8 fF output load. The
 model writer builds an output arc from the arrival at the pin, less the
@@ -91,8 +93,8 @@ from the port buffer to the pin is not in the table either, so an output
 whose buffer lies far from its pin is optimistic. The flow places every
 port buffer at its pin from commit 1b4621a (the placed-design check fails
 on one over 10 um away). On release 1.1's database (run 24) every arc of
-the SS model is within 1.4 ps of the block at both loads
-(``runs/2026-12-27_24_handoff.txt``). Release 1.0's database (run 18)
+the SS, TT and FF models is within 1.4, 1.2 and 1.1 ps of the block at
+both loads (``runs/2026-12-27_24_model_check_corners.txt``). Release 1.0's database (run 18)
 predates that change: four of its outputs (``tx_rsp_valid``,
 ``miss_valid``, ``miss_va_page[10]`` and ``inv_done``), whose buffers lie
 38 to 58 um from their pins, are 7.8 to 24.0 ps faster in its model than

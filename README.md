@@ -107,7 +107,7 @@ clean checkout of commit fe66f82) is in the next column.
 | LVS | clean | pass | pass | signoff lvs |
 | Static IR drop | 3% per rail | VSS 2.09%, VDD 1.64% | VSS 2.21%, VDD 1.53% | signoff ir |
 | Power at TT, workload activity | (figure) | 57.95 mW, of which macros 48.97 mW | 58.0 mW, of which macros 49.0 mW | signoff power |
-| Timing model against the block, SS | within 5 ps | 46 of 46 arcs within 5 ps at each of two loads (1.4 ps at most) | **8 of 46 arcs over** at each of two loads, up to 24.0 ps (4 outputs) | `make handoff-model-check` |
+| Timing models against the block | within 5 ps | SS, TT and FF: 46 of 46 arcs within 5 ps at each of two loads (1.4, 1.2 and 1.1 ps at most) | SS: **8 of 46 arcs over** at each of two loads, up to 24.0 ps (4 outputs); TT and FF not checked | `make handoff-model-check` |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
@@ -236,7 +236,12 @@ netlist, SPEF, the SDC of both modes, a Liberty timing model per corner
 run 24's database. `make handoff-check` passed on them (664 signal pins),
 and `make handoff-model-check` passed: every arc of the SS model is within
 1.4 ps of the block's own timing for 23 ports at both loads
-(`runs/2026-12-27_24_handoff.txt`). `doc/integration.rst` gives the
+(`runs/2026-12-27_24_handoff.txt`). The check of commit ac4a72d, which
+sets each corner's model against the block at that corner, passed on the
+same views: SS, TT and FF within 1.4, 1.2 and 1.1 ps. Its bad case, an FF
+model written with SS also loaded, gave clock-to-output arcs up to
+146 ps slower than the block at FF and failed
+(`runs/2026-12-27_24_model_check_corners.txt`). `doc/integration.rst` gives the
 views, corners, insertion delays, port budgets, pins and the supply feed
 that the top must provide. A record run on the same database
 (`signoff run ... --record`) wrote release 1.1's figures into
@@ -304,7 +309,7 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 | `make clock-check` | Clock insertion and skew at SS, TT and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make scan-flush`, `make xreset` | Scan flush and four-state reset on a database's netlist (`SCAN_ODB`) |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty per corner and pin order |
-| `make handoff-check`, `make handoff-model-check` | The views' own checks; the SS model's arcs against the block's timing (`-fail` targets show each failing on a damaged copy) |
+| `make handoff-check`, `make handoff-model-check` | The views' own checks; each corner's model arcs against the block's timing at that corner (`-fail` targets show each failing on a damaged copy) |
 | `make pictures` | Layout and clock tree pictures of the final database |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | The whole build through the three ECO rounds, the sign-off command and the own checks on round `eco3`'s final database |

@@ -161,6 +161,12 @@ nearest the mean arrival (``-reference_pin``), so they apply where the
 block's netlist is timed flat. The resets ``rst_n`` and ``ring_rst_n`` are
 bounded to one core period and have no hold check.
 
+The block's worst hold slack on release 1.1 is +9.9 ps at FF (sign-off,
+run 24), on the input path from ``fill_desc[59]`` to the fill unit. A top
+that times the block flat with other drivers and loads on its ports can
+read these port paths differently, and repairs them on its side of the
+boundary.
+
 4. Pins and supplies
 --------------------
 

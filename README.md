@@ -174,7 +174,8 @@ Closed at this commit:
   1,075 s and 1,369 s). The landing check of commit 3b33bc4 passed in
   1,098 s. A clean clone of commit 5673e20 (HOME empty, CI=true) passed
   in 1,485 s beside run 25's 15-thread detailed route (flow through
-  placement 1,223 s).
+  placement 1,223 s), and one of commit 6d46d5e in 1,236 s beside the
+  same route after its restart (flow through placement 1,055 s).
 
 Open:
 - `make signoff` from a clean checkout of the released flow (commit

@@ -48,9 +48,44 @@ global route's guides (``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``,
 Synthesis to the global route took 30 min. The detailed route started at
 08:12 UTC with run 20's first count (18,649 violations).
 
-3. State when this record was committed
+3. Stop and restart
+-------------------
+
+The machine's stop at about 10:00 UTC ended the base detailed route in
+its third iteration (2,707 violations at 30%). The router writes no
+partial database, so at 10:13 UTC ``make signoff NUM_CORES=15`` was run
+again in the same folder, with the same HOME and CI=true, at commit
+0ee7ce9. Make found every stage through the global route current and
+started the detailed route from ``5_1_grt.odb``.
+
+4. Base detailed route
+----------------------
+
+The restarted route repeated run 20's violation counts in every
+iteration and ended with none, in 2 h 18 min (run 20: 2 h 51 min beside
+other runs)::
+
+    [INFO DRT-0199]   Number of violations = 18649.
+    [INFO DRT-0199]   Number of violations = 3002.
+    [INFO DRT-0199]   Number of violations = 2417.
+    [INFO DRT-0199]   Number of violations = 83.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 435684 um.
+
+The wire length equals run 20's (435,684 um), and ``5_2_route.odb`` has
+run 20's size (81,584,789 bytes); its checksum differs, which was not
+traced. Two short jobs shared the machine during this route: the flow
+timing and hand-off model checks on run 24's database (2 and 4 threads)
+and a CI run of a clean clone of 6d46d5e.
+
+5. State when this record was committed
 ---------------------------------------
 
-The base detailed route was in its first iterations. No round of the
-ECO stage and no sign-off figure of this build exists yet. The build
-resumes with ``make signoff NUM_CORES=15`` in the same folder.
+The base flow had ended and the ECO stage had started. No sign-off
+figure of this build exists yet. The build resumes with ``make signoff
+NUM_CORES=15`` in the same folder, from the last stage whose database
+was written.

@@ -82,10 +82,26 @@ traced. Two short jobs shared the machine during this route: the flow
 timing and hand-off model checks on run 24's database (2 and 4 threads)
 and a CI run of a clean clone of 6d46d5e.
 
-5. State when this record was committed
+5. ECO rounds
+-------------
+
+Round ``eco`` split the same clock nets as run 23 and routed with run
+23's counts (1,139, 364, 339, 1, 0 violations), ending at 14:15 UTC.
+Round ``eco2`` chose run 23's edits::
+
+    [INFO FLW-0978] clk before balance: 580 leaf drivers, sinks 191.0 to 273.6 ps at the slow corner
+    [INFO FLW-0980] 2 clock leaf drivers delayed
+    [INFO FLW-0984] 1 clock leaves split for slew
+    [INFO FLW-0982] 1 clock leaf buffers resized
+
+and routed with run 23's counts (318, 162, 161, 0 violations) in one
+attempt, ending at 15:40 UTC. No round stopped on DRT-1231.
+
+6. State when this record was committed
 ---------------------------------------
 
-The base flow had ended and the ECO stage had started. No sign-off
-figure of this build exists yet. The build resumes with ``make signoff
-NUM_CORES=15`` in the same folder, from the last stage whose database
+Round ``eco2`` was writing its final database and round ``eco3``, the
+repair round of commit 3ab54fa, had not started. No sign-off figure of
+this build exists yet. The build resumes with ``make signoff
+NUM_CORES=15`` in the same folder, from the last round whose database
 was written.

@@ -23,4 +23,4 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 22,2026-12-26,843233a,round eco3 (slew/setup/hold repair on the routed clock tree of run 21's round eco2; not a clean build): SIGNOFF PASS; own checks pass,14.0,0.0,9.9,,0 router / 0 deck markers,26846,,2026-12-26_22_eco3_repair_round.rst
 23,2026-12-26,418ee01,make signoff from a clean checkout (three ECO rounds) resumed once in its folder: SIGNOFF FAIL on one hold endpoint at FF (-0.2 ps; a slew buffer's reconnected net kept its old SPEF wire in the repair session); every other check and own check pass,16.8,0.0,-0.2,0 (global route),0 router / 0 deck markers,26846,47907,2026-12-26_23_clean_build.rst
 24,2026-12-27,3ab54fa,round eco3 with estimated wires on reconnected nets on run 23's round eco2 database (clean build of 418ee01 through eco2; not a clean build of 3ab54fa): SIGNOFF PASS; own checks pass,17.4,0.0,9.9,0 (global route),0 router / 0 deck markers,26846,47907,2026-12-27_24_eco3_estimates.rst
-25,2026-12-27,3b33bc4 then 0ee7ce9,make signoff from a clean checkout of the released flow: base flow identical to run 20's through the global route; base detailed route restarted after a stop and ended with 0 violations (run 20's counts and wire); ECO stage under way when recorded,,,,0 (global route),0 router (base),26846,47907,2026-12-27_25_clean_build.rst
+25,2026-12-27,3b33bc4 then 0ee7ce9,make signoff from a clean checkout of the released flow: base flow identical to run 20's through the global route; base detailed route restarted after a stop and ended with 0 violations (run 20's counts and wire); rounds eco and eco2 routed with run 23's counts and edits; round eco3 not started when recorded,,,,0 (global route),0 router (base),26846,47907,2026-12-27_25_clean_build.rst

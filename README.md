@@ -25,7 +25,7 @@ the first two rounds do not enter, and in the records. A clean build of
 3ab54fa therefore runs the same scripts on the same inputs up to round
 `eco2`, and that part of the flow repeated byte for byte between runs 20
 and 23. Still, no clean build of 3ab54fa had ended at this commit. That
-build (run 25) has routed its base flow and is in its ECO stage.
+build (run 25) has routed its base flow and two of its three ECO rounds.
 Release 1.0 (run 18, commit fe66f82) was a clean build of the earlier flow.
 
 Run 23, the clean build of 418ee01, ended with **SIGNOFF FAIL** on one
@@ -183,7 +183,8 @@ Open:
   brought to commit 0ee7ce9 by `git pull` before its detailed route (the
   files that the stages before the ECO stage read are the same). Its
   base detailed route ended with 0 violations, with run 20's counts and
-  wire length, and its ECO stage had started when this commit was made
+  wire length, and rounds `eco` and `eco2` repeated run 23's edits and
+  router counts; round `eco3` had not started when this commit was made
   (`runs/2026-12-27_25_clean_build.rst`). The commits after 0ee7ce9
   change no script of the flow's stages or the ECO stage; they add the
   final-netlist macro check to the own checks, change the flow's timing

@@ -92,9 +92,9 @@ of run 16 were 18 to 22 ps above the block on every output). The wire
 from the port buffer to the pin is not in the table either, so an output
 whose buffer lies far from its pin is optimistic. The flow places every
 port buffer at its pin from commit 1b4621a (the placed-design check fails
-on one over 10 um away). On release 1.1's database (run 24) every arc of
+on one over 10 um away). On release 1.1's database (run 25) every arc of
 the SS, TT and FF models is within 1.4, 1.2 and 1.1 ps of the block at
-both loads (``runs/2026-12-27_24_model_check_corners.txt``). Release 1.0's database (run 18)
+both loads (``runs/2026-12-27_25_handoff.txt``). Release 1.0's database (run 18)
 predates that change: four of its outputs (``tx_rsp_valid``,
 ``miss_valid``, ``miss_va_page[10]`` and ``inv_done``), whose buffers lie
 38 to 58 um from their pins, are 7.8 to 24.0 ps faster in its model than
@@ -124,7 +124,7 @@ block against it.
 
 The block's own clock check (``make clock-check``) measured the following
 insertion delays from the clock ports to every flop and macro clock pin
-on release 1.1's final database (run 24) with its extracted SPEF, in both
+on release 1.1's final database (run 25) with its extracted SPEF, in both
 modes alike.
 
 ==========  ======  ========  =========  ========  =========
@@ -162,7 +162,7 @@ block's netlist is timed flat. The resets ``rst_n`` and ``ring_rst_n`` are
 bounded to one core period and have no hold check.
 
 The block's worst hold slack on release 1.1 is +9.9 ps at FF (sign-off,
-run 24), on the input path from ``fill_desc[59]`` to the fill unit. A top
+run 25), on the input path from ``fill_desc[59]`` to the fill unit. A top
 that times the block flat with other drivers and loads on its ports can
 read these port paths differently, and repairs them on its side of the
 boundary.
@@ -200,7 +200,7 @@ on the M9 pins. The netlist has no supply ports.
 5. Supply
 ---------
 
-The block draws 58.0 mW at TT (0.70 V) in the workload of run 24 (57.95
+The block draws 58.0 mW at TT (0.70 V) in the workload of run 25 (57.95
 mW), of which the ten SRAM macros take 49.0 mW, so each rail carries
 83 mA. The
 specification allows 3% of static drop, 21 mV a rail, and the drops of the
@@ -212,7 +212,7 @@ The block is signed off with the feed model of section 5.5.1 of
 at 45.8 um over the block, which gives each net a bump every 64.8 um in x
 and y, and each bump feeds one 1.8 x 1.8 um point on the nearest M9 strap
 of its net. Sign-off's ``ir`` gives the following drops with the grid of
-``flow/pdn.tcl``: with the bump model on run 24's final database (run 18:
+``flow/pdn.tcl``: with the bump model on run 25's final database (run 18:
 VSS 2.21%, VDD 1.53%), and
 with the default feed on run 08's routed database with its grid replaced
 by this one.
@@ -245,17 +245,16 @@ The top must therefore provide the following.
 6. Views of release 1.1
 -----------------------
 
-Release 1.1 of the views was made by ``make handoff`` (commit 0ee7ce9)
-from the final database of run 24: the clean build of commit 418ee01
-(run 23) through round ``eco2`` of the ECO stage, then round ``eco3``,
-the sign-off run and the own checks by ``make signoff`` of commit
-3ab54fa, routed to GDS with 0 router violations and 0 judged DRC
-markers. The whole ``signoff run`` in both modes and the release run
-passed every check on it (SIGNOFF PASS; the README gives the figures).
-The views carry that run's clock tree (section 3) and the supply pins of
-section 4. ``make handoff-check`` passed on them (664 signal pins in the
-abstract, the netlist and the pin order), and ``make
-handoff-model-check`` passed (section 2).
+Release 1.1 of the views was made by ``make handoff`` (commit 0ec1042)
+from the final database of run 25, ``make signoff`` from a clean
+checkout of commit 0ee7ce9, routed to GDS with 0 router violations and 0
+judged DRC markers. The whole ``signoff run`` in both modes and the
+release run passed every check on it (SIGNOFF PASS; the README gives the
+figures). The views carry that run's clock tree (section 3) and the
+supply pins of section 4. ``make handoff-check`` passed on them (664
+signal pins in the abstract, the netlist and the pin order), and ``make
+handoff-model-check`` passed (section 2). Run 24's database, from which
+the views were first made, has the same netlist and DEF.
 
 Release 1.0 was made by ``make handoff`` (commit e82a21d) from run 18's
 final database, a clean build of commit fe66f82. Its model check fails on

@@ -10,7 +10,7 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 09,2026-12-25,245f1bc,ECO detailed route (stopped),,,,,538 router (stopped),26846,,2026-12-25_09_eco_stopped.rst
 10,2026-12-25,fa914b7,detailed placement (CI clean clone with parts side by side),,,,,,26846,47760,2026-12-25_10_ci_parallel.rst
 11,2026-12-25,4cc590f,detailed route (stopped: RECTONLY from the clock trunk rule),11.2 (clock tree),,9.9 (clock tree),0 (global route),384 router (stopped),26846,47893,2026-12-25_11_closure_stopped.rst
-12,2026-12-25,b9dc917,GDS and whole sign-off run (FAIL: slack, clocks, electrical),-19.2,-51.9,-5.6,0 (global route),0 router / 0 deck markers,26846,51279,2026-12-25_12_trunk_rule_route.rst
+12,2026-12-25,b9dc917,"GDS and whole sign-off run (FAIL: slack, clocks, electrical)",-19.2,-51.9,-5.6,0 (global route),0 router / 0 deck markers,26846,51279,2026-12-25_12_trunk_rule_route.rst
 13,2026-12-25,c715318,ECO round on run 12 and whole sign-off run (FAIL: clocks TT slew; slack open),-7.2,-7.2,-4.4,,0 router / 0 deck markers,26846,51414,2026-12-25_13_eco_clock_split.rst
 14,2026-12-25,b933443,second ECO round on run 13 (stopped: DRT-1231 in the detailed route),,,,,209 router (stopped),26846,,2026-12-25_14_eco2_stopped.rst
 15,2026-12-26,28c78ca,second ECO round on run 13 and whole sign-off run (FAIL: 4 open nets; clocks TT slew open),6.8,0.0,10.3,,0 router / 0 deck markers; 4 nets unrouted,26846,,2026-12-26_15_eco2_opens.rst
@@ -23,4 +23,5 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 22,2026-12-26,843233a,round eco3 (slew/setup/hold repair on the routed clock tree of run 21's round eco2; not a clean build): SIGNOFF PASS; own checks pass,14.0,0.0,9.9,,0 router / 0 deck markers,26846,,2026-12-26_22_eco3_repair_round.rst
 23,2026-12-26,418ee01,make signoff from a clean checkout (three ECO rounds) resumed once in its folder: SIGNOFF FAIL on one hold endpoint at FF (-0.2 ps; a slew buffer's reconnected net kept its old SPEF wire in the repair session); every other check and own check pass,16.8,0.0,-0.2,0 (global route),0 router / 0 deck markers,26846,47907,2026-12-26_23_clean_build.rst
 24,2026-12-27,3ab54fa,round eco3 with estimated wires on reconnected nets on run 23's round eco2 database (clean build of 418ee01 through eco2; not a clean build of 3ab54fa): SIGNOFF PASS; own checks pass,17.4,0.0,9.9,0 (global route),0 router / 0 deck markers,26846,47907,2026-12-27_24_eco3_estimates.rst
-25,2026-12-27,3b33bc4 then 0ee7ce9,make signoff from a clean checkout of the released flow: base flow identical to run 20's through the global route; base detailed route restarted after a stop and ended with 0 violations (run 20's counts and wire); rounds eco and eco2 routed with run 23's counts and edits; round eco3 not started when recorded,,,,0 (global route),0 router (base),26846,47907,2026-12-27_25_clean_build.rst
+25,2026-12-27,3b33bc4 then 0ee7ce9,make signoff from a clean checkout of the released flow (resumed twice in its folder): SIGNOFF PASS; own checks pass; final netlist and DEF byte-identical to run 24,17.4,0.0,9.9,0 (global route),0 router / 0 deck markers,26846,47907,2026-12-27_25_clean_build.rst
+26,2026-12-27,0ec1042 with a change to flow/eco.tcl,round eco3 repair session only on run 24's inputs with the SPEF read before and after the SDC (not routed): 295 hold buffers against 278; port-path hold at FF 2.43 ps lower than in the old order,16.3,,12.0,,,26846,,2026-12-27_26_eco_constraint_order.rst

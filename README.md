@@ -10,32 +10,30 @@ answered from its fills while hits continue; a promoter grows runs into
 64 KB entries and a splitter cuts entries around invalidations. The block
 is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
-![Routing layers M2 to M7 of run 24, release 1.1](runs/pictures/2026-12-27_24_layout.png)
+![Routing layers M2 to M7 of run 25, release 1.1](runs/pictures/2026-12-27_25_layout.png)
 
-Release 1.1 is run 24 and is signed off: the whole `signoff run` in both
-modes gave **SIGNOFF PASS**, and every own check of `make signoff`
-passed (`make clock-check`, `make scan-flush`, `make xreset`). Its
-netlist, placement, clock tree, route and first two ECO rounds come from
-`make signoff NUM_CORES=15` in a clean clone of commit 418ee01 (run 23,
-empty HOME, its own build folder). `make signoff` of commit 3ab54fa then
-redid the third ECO round, the sign-off run and the own checks in a
-clone that held those databases (`runs/2026-12-27_24_eco3_estimates.rst`).
-The two commits differ only in the repair branch of `flow/eco.tcl`, which
-the first two rounds do not enter, and in the records. A clean build of
-3ab54fa therefore runs the same scripts on the same inputs up to round
-`eco2`, and that part of the flow repeated byte for byte between runs 20
-and 23. Still, no clean build of 3ab54fa had ended at this commit. That
-build (run 25) has routed its base flow and two of its three ECO rounds.
-Release 1.0 (run 18, commit fe66f82) was a clean build of the earlier flow.
+Release 1.1 is run 25 and is signed off. `make signoff NUM_CORES=15` in
+a clean clone of the flow of commit 0ee7ce9 (empty HOME, CI=true, its
+own build folder) built the block from RTL to GDS, ran the three ECO
+rounds, the whole `signoff run` in both modes and the own checks, and
+ended with status 0: **SIGNOFF PASS**, and `make clock-check`, `make
+scan-flush` and `make xreset` passed. The clone was made at commit
+3b33bc4 and brought to 0ee7ce9 by `git pull` before its detailed route;
+between the two only the repair branch of `flow/eco.tcl`, `doc/plan.rst`
+and the records changed, which no earlier stage reads. The machine stopped twice during
+the build, and `make signoff` was started again in the same folder each
+time (`runs/2026-12-27_25_clean_build.rst`). Release 1.0 (run 18,
+commit fe66f82) was a clean build of the earlier flow.
 
-Run 23, the clean build of 418ee01, ended with **SIGNOFF FAIL** on one
-hold endpoint at FF, by 0.2 ps. The repair's slew step had given a scan
-flop's far load a buffer, but the repair session kept the net's old SPEF
-wire (22.4 fF), so the hold repair saw the flop's scan path at +45.7 ps
-(`runs/2026-12-26_23_clean_build.rst`). Commit 3ab54fa gives every net
-that a repair step reconnects or creates a Steiner estimate of its wire
-after that step, and repeats the hold repair on the estimates. Run 24
-is that fix on run 23's database.
+Run 25's final netlist and DEF are byte-identical to those of run 24,
+which had first signed off this flow on a database whose base flow and
+first two ECO rounds came from the clean build of 418ee01 (run 23).
+Run 23 ended with **SIGNOFF FAIL** on one hold endpoint at FF, by
+0.2 ps, because the repair session kept the old SPEF wire of a net
+that its slew step had reconnected (`runs/2026-12-26_23_clean_build.rst`).
+Commit 3ab54fa gives every net that a repair step reconnects or creates
+a Steiner estimate of its wire, and repeats the hold repair on the
+estimates.
 
 Release 1.1 carries five flow changes over release 1.0:
 - port buffers placed at their pins (commit 1b4621a), which clears the
@@ -48,6 +46,11 @@ Release 1.1 carries five flow changes over release 1.0:
   (commits 843233a and 418ee01);
 - estimated wires for the nets that the repair reconnects (commit
   3ab54fa).
+
+The commits after 0ee7ce9 change no script that makes the database.
+They add the final-netlist macro check to the own checks, read the SPEF
+in sign-off's order in `make timing-final`, check each corner's timing
+model in a session of its own, and record runs 24 to 26.
 
 ## RTL freeze
 
@@ -67,14 +70,14 @@ synthesis settings, the flow and the ECO stage, not to the RTL.
 
 ## Targets and results
 
-The table holds the requirements' targets against release 1.1 (run 24
-of `runs/`: round `eco3`'s final database of commit 3ab54fa on run 23's
-clean build of 418ee01, the whole `signoff run` in both modes and the own
-checks, then the release run and `make handoff` with the hand-off checks
-of commit 0ee7ce9). Release 1.0 (run 18, `make signoff` from a
-clean checkout of commit fe66f82) is in the next column.
+The table holds the requirements' targets against release 1.1 (run 25
+of `runs/`: `make signoff` from a clean checkout of commit 0ee7ce9, the
+whole `signoff run` in both modes and the own checks, then in the same
+folder the release run, and `make handoff` with the hand-off checks of
+commit 0ec1042 on its final database). Release 1.0 (run 18, `make
+signoff` from a clean checkout of commit fe66f82) is in the next column.
 
-| Target | Limit | Run 24, release 1.1 | Run 18, release 1.0 | Source |
+| Target | Limit | Run 25, release 1.1 | Run 18, release 1.0 | Source |
 |---|---|---|---|---|
 | Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | same | signoff bench |
 | Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | same | bench run `test=workload` |
@@ -83,9 +86,9 @@ clean checkout of commit fe66f82) is in the next column.
 | Coverage | 90% lines and branches | 100% lines, 99.4% branches | same | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control, one survivor (below) | same | signoff mutants |
 | Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs (RTL unchanged) | same | `make clock-gates` |
-| Equivalence, RTL to netlist | proved | pass (5,242 of 5,815 register next states and 862 of 878 macro inputs proved, the rest by 64 random runs) | pass (same counts) | signoff rtl |
+| Equivalence, RTL to netlist | proved | pass (5,731 of 5,815 register next states and 868 of 878 macro inputs proved, the rest by 64 random runs) | pass (5,242 of 5,815 and 862 of 878 proved) | signoff rtl |
 | Equivalence, synthesized to final netlist | proved | pass (5,770 of 5,770 registers, 878 of 878 macro inputs) | pass | signoff equiv |
-| Instances | about 48,000 | 47,907 placed (run 20, same placement); 51,166 routed without fill | 47,893 placed; 51,602 routed without fill | `scripts/count_cells.tcl` |
+| Instances | about 48,000 | 47,907 placed; 51,166 routed without fill | 47,893 placed; 51,602 routed without fill | `scripts/count_cells.tcl` |
 | Outline | 1.6:1 at 52% | 51.9% on the floorplan | same | `scripts/check_floorplan.tcl` |
 | Placement density | under 60% per 5 um bin | 0 of 736 bins over, worst 58.9% | **4 of 736 bins** over, worst 63.4% | `scripts/placement_picture.py` |
 | Setup at SS, 1,111 ps | met | +17.4 ps | +8.3 ps | signoff slack |
@@ -112,11 +115,12 @@ clean checkout of commit fe66f82) is in the next column.
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
 macro powers of the requirements and 14 assumed bump points on M9
-(`signoff/klamath_mtt.toml`), so they are estimates too. Run 24's round
+(`signoff/klamath_mtt.toml`), so they are estimates too. Run 25's round
 `eco3` read setup +16.3 ps and hold +12.0 ps before its route; sign-off
-then read +17.4 ps and +9.9 ps. The sign-off `rtl` check proves 5,242 of
-5,815 register next states on runs 18 and 24 (5,725 on run 16) and
-passes through its random runs.
+then read +17.4 ps and +9.9 ps. The sign-off `rtl` check proves as much
+as it can in its time: 5,731 of 5,815 register next states on run 25,
+which had the machine to itself, and 5,242 on runs 18 and 24, which
+shared it with a detailed route. It passes through its random runs.
 
 ## What is closed and what is open
 
@@ -147,23 +151,25 @@ Closed at this commit:
   that starts again after DRT-1231 with the failing pin's net routed
   again, gives guides to nets that the incremental global route left
   without one, and fails on any net without a wire. No round of runs 23
-  and 24 stopped on DRT-1231.
-- Release 1.1 (run 24): SIGNOFF PASS in both modes and every own check,
-  on a database whose stages up to round `eco2` come from the clean build
-  of 418ee01 (above); the release run, `make handoff` and the hand-off
-  checks on it (section "Release 1.1").
+  to 25 stopped on DRT-1231.
+- Release 1.1 (run 25): `make signoff` from a clean checkout of commit
+  0ee7ce9, SIGNOFF PASS in both modes and every own check; the release
+  run, `make handoff` and the hand-off checks on its database (section
+  "Release 1.1"). The build repeated runs 20, 23 and 24 stage for stage:
+  the same placement, router counts, ECO edits and final netlist.
 - DR-07: 0 of 736 placement bins over 60% on release 1.1's placement
   (worst 58.9%), routed and signed off.
 - Flow timing against sign-off: `make timing-final` reads the SPEF before
   and after the constraints, one session a corner, in sign-off's order.
-  On run 24's final database it read setup +17.4 ps at SS, hold +9.9 ps
-  at FF and +23.4 ps at SS, equal to sign-off (the earlier order read
-  hold +11.0 ps, with its reference pins picked on unannotated delays).
+  On run 24's final database (run 25's is the same) it read setup
+  +17.4 ps at SS, hold +9.9 ps at FF and +23.4 ps at SS, equal to
+  sign-off (the earlier order read hold +11.0 ps, with its reference
+  pins picked on unannotated delays).
 - `scripts/check_macro_views.tcl` reads the final netlist's format too
   and requires eight 256x64 and two 256x128 macros in the netlist and
-  the layout. On run 24's final netlist it read 45,558 instances and
-  passed; the bad case `tests/cases/flow/netlist_final_256x256.v` fails
-  it. `make signoff` runs it on the final database from commit 67355a1.
+  the layout. On the final netlists of runs 24 and 25 it read 45,558
+  instances and passed; the bad case
+  `tests/cases/flow/netlist_final_256x256.v` fails it. `make signoff` runs it on the final database from commit 67355a1.
 - CI: clean clones of commits dcf689e, fd1b057, 62723e3, 9036b1a and
   becaf01 passed `.ci/run` (HOME empty, CI=true): `ci: 6 passed, 0
   failed` in 861 s, 846 s, 1,296 s, 1,659 s and 981 s (becaf01 alone on
@@ -178,26 +184,15 @@ Closed at this commit:
   same route after its restart (flow through placement 1,055 s).
 
 Open:
-- `make signoff` from a clean checkout of the released flow (commit
-  3ab54fa or later): run 25, started in a clean clone of 3b33bc4 and
-  brought to commit 0ee7ce9 by `git pull` before its detailed route (the
-  files that the stages before the ECO stage read are the same). Its
-  base detailed route ended with 0 violations, with run 20's counts and
-  wire length, and rounds `eco` and `eco2` repeated run 23's edits and
-  router counts; round `eco3` had not started when this commit was made
-  (`runs/2026-12-27_25_clean_build.rst`). The commits after 0ee7ce9
-  change no script of the flow's stages or the ECO stage; they add the
-  final-netlist macro check to the own checks, change the flow's timing
-  report and the hand-off model check, and record run 24. Until it
-  ends with SIGNOFF PASS, release 1.1 rests on run 24 as described above.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,
   but the sign-off bench may not bind a probe inside the design, so
   sign-off's mutants check counts it (it passes its bar, 19 of 20).
-- Sign-off's `rtl` proves 5,242 of 5,815 register next states and 862 of
-  878 macro inputs on releases 1.0 and 1.1 (run 16: 5,725 and 869); the
-  rest are compared by 64 random runs of 20,000 cycles, not by proof.
+- Sign-off's `rtl` proves 5,731 of 5,815 register next states and 868 of
+  878 macro inputs on release 1.1 (run 25; 5,242 and 862 on runs 18 and
+  24, which shared the machine); the rest are compared by 64 random runs
+  of 20,000 cycles, not by proof.
 - Shift-mode timing in the flow leaves out registers behind clock gates,
   because OpenSTA passes no edge through an ICG whose SE is held at 1;
   the sign-off tool times them, and the own clock check holds SE at the
@@ -208,50 +203,54 @@ Open:
   9.9 ps and skew at SS 11.5 ps.
 - The repair round's estimate is a Steiner tree on the platform's layer
   RC, not the routed wire; its 12 ps hold margin covers the difference
-  (run 24: 2.1 ps of it used).
+  (runs 24 and 25: 2.1 ps of it used).
 - The ECO's repair session (`flow/eco.tcl`) reads the constraints
   before the SPEF, so its port delays count from reference pins picked on
-  unannotated delays. In that order the flow's timing of run 24's final
-  database read its worst hold 1.1 ps better than sign-off (+11.0
-  against +9.9 ps), within the round's 12 ps hold margin. The order is
-  kept until run 25, the clean build of the ECO stage as it stands, has
-  ended.
-- A clean build takes about 7 h 45 min of stage time here to the end of
-  `make signoff` on 15 threads (run 23: synthesis to global route about
-  30 min, base detailed route 2 h 34 min, each ECO round 1 h 20 min to
-  1 h 40 min with its slack run and reports, sign-off and own checks
-  25 min), so it spans two sessions of this machine.
+  unannotated delays. Run 26 ran the session on round `eco3`'s inputs in
+  both orders: in sign-off's order every input-port path reads 2.43 ps
+  less hold slack at FF, and the repair inserts 295 hold buffers instead
+  of 278 (`runs/2026-12-27_26_eco_constraint_order.rst`). The round's
+  12 ps hold margin covers the difference (sign-off: +9.9 ps at FF). The
+  change is written in that record but not in the flow, so that `make
+  signoff` of this commit rebuilds release 1.1's database. It goes in
+  with the next clean build.
+- A clean build takes about 7 h 50 min of stage time here to the end of
+  `make signoff` on 15 threads (run 25: synthesis to global route 30
+  min, base detailed route with fill and report 2 h 29 min, each ECO
+  round 1 h 28 min to 1 h 34 min with its slack run and reports,
+  sign-off and own checks 17 min), longer than the machine stays up, so
+  a build is resumed in its folder (run 25 twice).
 
 ## Release 1.1
 
-Release 1.1 hands the block to the NIC top from run 24's final database.
-In run 24's folder, `make release` (`signoff run
+Release 1.1 hands the block to the NIC top from run 25's final database.
+In run 25's folder, `make release` (`signoff run
 signoff/klamath_mtt.toml -D results=build/flow/results/asap7/klamath_mtt/eco3
---release`) gave (`runs/2026-12-27_24_eco3_estimates.rst`):
+--release`) gave (`runs/2026-12-27_25_clean_build.rst`):
 
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS klamath_mtt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 `lock` did not apply in the clone, which has no locked limits beside it;
 `signoff run --only lock` in the working copy, whose `signoff/` files
-equal 3ab54fa's, passed.
+equal 0ee7ce9's, passed. A record run on the same database wrote 21
+figures into `runs/signoff.csv`, each equal to the figure that run 24
+had recorded there, against which CI and later release runs compare.
 
-`make handoff` of commit 0ee7ce9 wrote the block's GDS, LEF abstract,
+`make handoff` of commit 0ec1042 wrote the block's GDS, LEF abstract,
 netlist, SPEF, the SDC of both modes, a Liberty timing model per corner
 (one session each, written without output loads) and the pin order from
-run 24's database. `make handoff-check` passed on them (664 signal pins),
-and `make handoff-model-check` passed: every arc of the SS model is within
-1.4 ps of the block's own timing for 23 ports at both loads
-(`runs/2026-12-27_24_handoff.txt`). The check of commit ac4a72d, which
-sets each corner's model against the block at that corner, passed on the
-same views: SS, TT and FF within 1.4, 1.2 and 1.1 ps. Its bad case, an FF
-model written with SS also loaded, gave clock-to-output arcs up to
-146 ps slower than the block at FF and failed
-(`runs/2026-12-27_24_model_check_corners.txt`). `doc/integration.rst` gives the
-views, corners, insertion delays, port budgets, pins and the supply feed
-that the top must provide. A record run on the same database
-(`signoff run ... --record`) wrote release 1.1's figures into
-`runs/signoff.csv`, against which CI and later release runs compare.
+run 25's database. `make handoff-check` passed on them (664 signal
+pins), and `make handoff-model-check` passed: each corner's model, set
+against the block at that corner in a session of its own, is within
+1.4 ps (SS), 1.2 ps (TT) and 1.1 ps (FF) on all 46 arcs of 23 ports at
+both loads (`runs/2026-12-27_25_handoff.txt`). The views are the same
+as those first made from run 24's database (byte for byte but for
+dates). The check's bad case, an FF model written with SS also loaded,
+gave clock-to-output arcs up to 146 ps slower than the block at FF and
+failed (`runs/2026-12-27_24_model_check_corners.txt`).
+`doc/integration.rst` gives the views, corners, insertion delays, port
+budgets, pins and the supply feed that the top must provide.
 
 ## Release 1.0
 

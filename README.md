@@ -181,7 +181,10 @@ Closed at this commit:
   1,098 s. A clean clone of commit 5673e20 (HOME empty, CI=true) passed
   in 1,485 s beside run 25's 15-thread detailed route (flow through
   placement 1,223 s), and one of commit 6d46d5e in 1,236 s beside the
-  same route after its restart (flow through placement 1,055 s).
+  same route after its restart (flow through placement 1,055 s). A
+  clean clone of commit 68ce3bb passed in 978 s alone on the machine
+  (cases 3 s, sign-off function 230 s, flow through placement 789 s,
+  flow checks 185 s, early sign-off 105 s, clock gates 206 s).
 
 Open:
 - One mutant survives in the sign-off count: the clock-gate enable of the

@@ -129,10 +129,12 @@ when a response leaves the port or a result of the port misses at S3. The
 miss-queue counter ``held`` counts the port's lookups accepted and not yet
 finished: it rises at acceptance, and falls when a result of the port hits
 at S3 or the miss queue frees an entry of the port. A port is ready when,
-after this cycle's events, it has a slot not claimed by a waiting answer,
-its ``held`` is below ``MQ_DEPTH - 6``, the two ``held`` counts together
-are at most ``MQ_DEPTH - 2``, its skid buffer has room and the cache is
-ready.
+after this cycle's events, it has more free slots than answered entries of
+the port that wait for one, its ``held`` is below ``MQ_DEPTH - 6``, the two
+``held`` counts together are at most ``MQ_DEPTH - 2``, its skid buffer has
+room and the cache is ready. The miss queue counts each port's answered
+entries in a register (``ans_count``), because a fill can answer several
+lookups of a port at once and only one of them is on offer.
 
 3.4 Answers
 ~~~~~~~~~~~
@@ -148,6 +150,7 @@ response queue, and the miss queue frees the entry.
 Signal (per port)        From        Meaning
 =======================  ==========  ==============================================================
 ans_valid, ans_index     miss queue  An answered entry of the port waits for a slot
+ans_count                miss queue  Answered entries of the port without a slot
 ans_take                 port in     The token is issued this cycle; the entry is marked delivering
 tok_valid, tok_index     port in     Into the port output's delay line (same cycle as ans_take)
 rd_index, rd_answer      port out    Read at S4: {pa, perm, fault, tag}
@@ -165,18 +168,21 @@ answer. An entry moves through these states.
 State        Meaning
 ===========  ===============================================================
 FREE         Empty
-SEND         Leader whose miss is not yet sent
-WALK         Leader whose miss was sent; or a member of a group waiting on it
+SEND         Leader whose miss is not yet in the miss output register
+PRESENTED    Leader whose miss is on the miss pins and not yet taken
+WALK         Leader whose miss was taken; or a member of a group waiting on it
 FILLING      The group's fill was taken by the maintenance engine
 ANSWERED     Answer held, waiting for a response slot
 DELIVERING   Token issued, answer read at S4
 ===========  ===============================================================
 
 A result that misses compares its {dom, page} with every leader in SEND,
-WALK or FILLING. On a match it joins that group. Otherwise it becomes a
-new leader in SEND. Two misses can arrive in one cycle, one from each bank;
-they are for different pages. Misses are sent in index order of leaders in
-SEND, one a cycle, with ``miss_tag`` = leader index.
+PRESENTED, WALK or FILLING. On a match it joins that group. Otherwise it
+becomes a new leader in SEND. Two misses can arrive in one cycle, one from
+each bank; they are for different pages. Misses are loaded into the miss
+output register in index order of leaders in SEND, one a cycle, with
+``miss_tag`` = leader index. The leader stays in PRESENTED until
+``miss_ready`` takes the miss, and only then moves to WALK.
 
 3.6 Fill path
 ~~~~~~~~~~~~~
@@ -200,11 +206,13 @@ filling_valid, \*_tag  fill in      Leader to FILLING (same cycle as fop_take)
 =====================  ===========  =====================================================
 
 The fill input withdraws its offer when the leader becomes poisoned before
-the engine takes it. Poison applies to leaders in WALK only. A leader in
+the engine takes it. Poison applies to leaders in WALK, and to the leader
+in PRESENTED whose miss is taken in the cycle of the poison. A leader in
 FILLING is not poisoned: its install was written before the invalidation
 reads the set, and its answer is drained before ``inv_done``. A leader in
-SEND is not poisoned either, because its walk has not started and the
-walker reads the page table after it takes the miss.
+SEND, or in PRESENTED with its miss not taken, is not poisoned either,
+because its walk has not started and the walker reads the page table after
+it takes the miss.
 
 A miss that reaches the miss queue in the cycle in which its group is
 answered does not join the closing group: it starts a new walk, so that it

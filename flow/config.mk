@@ -26,7 +26,8 @@ export ADDITIONAL_LIBS = $(foreach macro,$(KMTT_MACROS),$(PLATFORM_DIR)/lib/NLDM
 # ----------------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------------
-# LVT gives flops, clock buffers and logic; SLVT is for timing repair only.
+# LVT gives flops and logic. SLVT gives the clock buffers and clock gates
+# (cts_balance.tcl) and the cells that timing repair picks.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
@@ -103,9 +104,10 @@ export CAP_MARGIN             = 15
 # ----------------------------------------------------------------------------
 # The builder grows the free and the gated trees from BUFx24 buffers with
 # -balance_levels. The hooks move each clock gate to its loads before the
-# build, size every clock buffer by its load after it (BUFx12f, BUFx16f,
-# BUFx24), hang the macros 40 ps ahead of the registers, balance the gated
-# branches and reorder the scan chains by clock leaf. Wires are estimated
+# build, size every clock buffer by its load after it (SLVT BUFx12f,
+# BUFx16f, BUFx24), swap the clock gates to SLVT ICGx1, place the macros
+# 20 ps ahead of the registers, balance the gated branches and reorder
+# the scan chains by clock leaf. Wires are estimated
 # with the routed RC of run 08 (cts_wire_rc.tcl) and routed on M4 to M7.
 # Timing is repaired in the hook once the constraints have been read again
 # with the built tree.

@@ -160,9 +160,11 @@ module klamath_mtt
   logic [6:0]  tx_held;
   logic        rx_ans_valid;
   logic [5:0]  rx_ans_index;
+  logic [6:0]  rx_ans_count;
   logic        rx_ans_take;
   logic        tx_ans_valid;
   logic [5:0]  tx_ans_index;
+  logic [6:0]  tx_ans_count;
   logic        tx_ans_take;
   logic        rx_tok_valid;
   logic [5:0]  rx_tok_index;
@@ -403,6 +405,7 @@ module klamath_mtt
     .held           (rx_held),
     .ans_valid      (rx_ans_valid),
     .ans_index      (rx_ans_index),
+    .ans_count      (rx_ans_count),
     .ans_take       (rx_ans_take),
     .tok_valid      (rx_tok_valid),
     .tok_index      (rx_tok_index),
@@ -434,6 +437,7 @@ module klamath_mtt
     .held           (tx_held),
     .ans_valid      (tx_ans_valid),
     .ans_index      (tx_ans_index),
+    .ans_count      (tx_ans_count),
     .ans_take       (tx_ans_take),
     .tok_valid      (tx_tok_valid),
     .tok_index      (tx_tok_index),
@@ -570,6 +574,8 @@ module klamath_mtt
     .rx_free_index     (rx_free_index),
     .tx_free_valid     (tx_free_valid),
     .tx_free_index     (tx_free_index),
+    .rx_ans_count      (rx_ans_count),
+    .tx_ans_count      (tx_ans_count),
     .answered_mask     (answered_mask),
     .freed_mask        (freed_mask),
     .occupancy         (mq_occupancy)

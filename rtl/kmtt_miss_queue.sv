@@ -70,6 +70,9 @@ module kmtt_miss_queue
   input  logic                tx_free_valid,
   input  logic [5:0]          tx_free_index,
 
+  output logic [6:0]          rx_ans_count,
+  output logic [6:0]          tx_ans_count,
+
   output logic [MQ_DEPTH-1:0] answered_mask,
   output logic [MQ_DEPTH-1:0] freed_mask,
   output logic [6:0]          occupancy
@@ -84,7 +87,8 @@ module kmtt_miss_queue
     WALK       = 3'd2,
     FILLING    = 3'd3,
     ANSWERED   = 3'd4,
-    DELIVERING = 3'd5
+    DELIVERING = 3'd5,
+    PRESENTED  = 3'd6
   } entry_state_t;
 
   // Fields written at allocation
@@ -145,6 +149,16 @@ module kmtt_miss_queue
     return index;
   endfunction
 
+  // Population count
+  function automatic logic [6:0] count_ones(input logic [MQ_DEPTH-1:0] mask);
+    logic [6:0] total;
+    total = 7'd0;
+    for (int i = 0; i < MQ_DEPTH; i++) begin
+      total = total + {6'd0, mask[i]};
+    end
+    return total;
+  endfunction
+
   // Entry storage
   entry_state_t                       state_q  [MQ_DEPTH];
   logic          [MQ_DEPTH-1:0]       poison_q;
@@ -160,6 +174,8 @@ module kmtt_miss_queue
   logic [MQ_DEPTH-1:0] tx_ready_mask;
   logic [MQ_DEPTH-1:0] free_mask;
   logic [MQ_DEPTH-1:0] take_mask;
+  logic [MQ_DEPTH-1:0] rx_wait_next;
+  logic [MQ_DEPTH-1:0] tx_wait_next;
 
   // Allocation
   logic [MQ_DEPTH-1:0] b0_slot;
@@ -186,6 +202,8 @@ module kmtt_miss_queue
   logic [5:0]          tx_ptr_q;
   logic [5:0]          rx_ptr_next;
   logic [5:0]          tx_ptr_next;
+  logic [6:0]          rx_ans_count_q;
+  logic [6:0]          tx_ans_count_q;
 
   logic [6:0]          occupancy_q;
 
@@ -206,6 +224,7 @@ module kmtt_miss_queue
     logic          alloc_here;
     logic          alloc_join;
     logic          send_here;
+    logic          sent_here;
     logic          filling_here;
     logic          answer_here;
     logic          rewalk_here;
@@ -224,7 +243,7 @@ module kmtt_miss_queue
     // CAM against group leaders
     // Page bit 4 is the bank, so each entry compares only against the miss
     // of its own bank.
-    assign leader_live[i] = is_leader & ((state_q[i] == SEND) | (state_q[i] == WALK) | (state_q[i] == FILLING));
+    assign leader_live[i] = is_leader & ((state_q[i] == SEND) | (state_q[i] == PRESENTED) | (state_q[i] == WALK) | (state_q[i] == FILLING));
     assign key            = page[4] ? {b1_alloc_lookup.dom, b1_alloc_lookup.va[47:12]} : {b0_alloc_lookup.dom, b0_alloc_lookup.va[47:12]};
     assign same           = ({lookup_q[i].dom, page} == key);
     assign b0_cam[i]      = leader_live[i] & same & ~page[4];
@@ -236,7 +255,9 @@ module kmtt_miss_queue
     assign in_region   = (page[35:4] == poison_region) & (page[3:0] >= poison_lo) & (page[3:0] <= poison_hi);
     assign in_bank     = (page[4] == poison_region[0]);
     assign covered     = (lookup_q[i].dom == poison_dom) & (poison_all ? in_bank : in_region);
-    assign poison_here = poison_valid & is_leader & (state_q[i] == WALK) & covered;
+    // A miss still presented on the pins is not sent: the walker reads the
+    // page table after it takes the miss. One taken in this cycle is sent.
+    assign poison_here = poison_valid & is_leader & ((state_q[i] == WALK) | sent_here) & covered;
 
     // Events on this entry
     assign b0_here      = b0_alloc_valid & b0_slot[i];
@@ -244,6 +265,7 @@ module kmtt_miss_queue
     assign alloc_here   = b0_here | b1_here;
     assign alloc_join   = b0_here ? b0_join : b1_join;
     assign send_here    = miss_load & send_pick[i];
+    assign sent_here    = (state_q[i] == PRESENTED) & miss_ready;
     assign filling_here = filling_valid & (filling_tag == INDEX);
     assign answer_here  = ans_set_valid & (lookup_q[i].leader == ans_set_tag);
     assign rewalk_here  = rewalk_valid & (rewalk_tag == INDEX);
@@ -262,6 +284,11 @@ module kmtt_miss_queue
         end
         SEND: begin
           if (send_here) begin
+            state_next = PRESENTED;
+          end
+        end
+        PRESENTED: begin
+          if (sent_here) begin
             state_next = WALK;
           end
         end
@@ -352,6 +379,8 @@ module kmtt_miss_queue
     assign tx_ready_mask[i] = (state_q[i] == ANSWERED) & lookup_q[i].port;
     assign answered_mask[i] = (state_q[i] == ANSWERED) | (state_q[i] == DELIVERING);
     assign freed_mask[i]    = free_mask[i];
+    assign rx_wait_next[i]  = (state_next == ANSWERED) & ~lookup_q[i].port;
+    assign tx_wait_next[i]  = (state_next == ANSWERED) & lookup_q[i].port;
   end
 
   // Allocation slots: bank 0 takes the lowest free entry, bank 1 the highest
@@ -421,6 +450,20 @@ module kmtt_miss_queue
     rx_ans_index_q <= encode(round_robin(rx_ready_mask & ~take_mask, rx_ptr_q));
     tx_ans_index_q <= encode(round_robin(tx_ready_mask & ~take_mask, tx_ptr_q));
   end
+
+  // Answered entries of each port without a response slot
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      rx_ans_count_q <= 7'd0;
+      tx_ans_count_q <= 7'd0;
+    end else begin
+      rx_ans_count_q <= count_ones(rx_wait_next);
+      tx_ans_count_q <= count_ones(tx_wait_next);
+    end
+  end
+
+  assign rx_ans_count = rx_ans_count_q;
+  assign tx_ans_count = tx_ans_count_q;
 
   assign rx_ans_valid = rx_ans_valid_q;
   assign tx_ans_valid = tx_ans_valid_q;

@@ -39,6 +39,7 @@ module kmtt_port_in
   // Answer tokens
   input  logic        ans_valid,
   input  logic [5:0]  ans_index,
+  input  logic [6:0]  ans_count,
   output logic        ans_take,
   output logic        tok_valid,
   output logic [5:0]  tok_index,
@@ -70,7 +71,7 @@ module kmtt_port_in
   logic       ready_q;
   logic       ready_next;
   logic       token;
-  logic       claim;
+  logic [6:0] claim;
   logic       room;
   logic       slot_free;
   logic       held_below;
@@ -119,9 +120,11 @@ module kmtt_port_in
   assign held_next  = held_q + {6'd0, accept} - {6'd0, res_hit_event} - {6'd0, mq_free};
 
   // Readiness for the next cycle
-  assign claim        = ans_valid & ~token;
+  // Every answered entry of the port that is left without a slot claims
+  // one, not only the entry on offer.
+  assign claim        = ans_count - {6'd0, token};
   assign room         = (count_next != 2'd2);
-  assign slot_free    = (slots_next > {2'b00, claim});
+  assign slot_free    = ({4'd0, slots_next} > claim);
   assign held_below   = ({1'b0, held_next} < HELD_CAP);
   assign shared_below = ({1'b0, held_next} + {1'b0, other_held} <= SHARED_CAP);
   assign ready_next   = cache_ready & room & slot_free & held_below & shared_below;

@@ -251,16 +251,16 @@ bit is detected.
 
 Every flit is 52 bits. Requests and responses share one layout.
 
-========  ========  ==========================================================
+========  ========  =============================================================
 Bits      Field     Description
-========  ========  ==========================================================
+========  ========  =============================================================
 51        response  0 request, 1 response
 50:45     node      Request: destination node. Response: answering node
 44        write     1 for a register write
 43:42     status    Response only: 0 done, 1 retry, 2 no such register
 41:32     address   Register word address
-31:0      data      Request: write data. Response: read data (0 for a write)
-========  ========  ==========================================================
+31:0      data      Request: write data. Response: read data (0 for a write, a retry and status 2)
+========  ========  =============================================================
 
 4. Lookups
 ----------
@@ -273,12 +273,15 @@ lookup that hits returns its response with ``rsp_valid`` high after edge
 E4, so that the consumer takes it at E5 when ``rsp_ready`` is high. This
 is the latency of an uncontended lookup: 5 cycles, within the limit of 6.
 
-A lookup is uncontended when, in the cycle after its acceptance, neither
-the other port nor the bank's maintenance engine uses its bank, and the
-port's response queue is empty with ``rsp_ready`` high.
+A lookup is uncontended when, in the cycle after its acceptance, no
+earlier lookup of its port waits to be issued, no answered lookup of its
+port waits for its response, neither the other port nor the bank's
+maintenance engine uses its bank, every earlier response of its port has
+been taken by E4, and ``rsp_ready`` is high at E5.
 
 A lookup that loses its bank waits and is issued in a later cycle. Lookups
-of one port are issued to the banks in acceptance order.
+of one port are issued to the banks in acceptance order. The response of
+an answered lookup is issued ahead of lookups that wait at the port.
 
 Responses of hits leave each port in acceptance order. A lookup that misses
 is answered when its walk returns, so its response can leave after the
@@ -312,8 +315,8 @@ answered. An answered lookup takes a free slot before the port accepts a
 new lookup.
 
 The miss queue has ``MQ_DEPTH`` entries (16). A port accepts a lookup only
-when its own lookups in flight and waiting on walks stay below
-``MQ_DEPTH - 6``, and when the queue keeps an entry for it even if the
+when fewer than ``MQ_DEPTH - 6`` of its own lookups are in flight or
+waiting on walks, so it holds at most ``MQ_DEPTH - 6``, and when the queue keeps an entry for it even if the
 other port accepts a lookup in the same cycle. One port's misses therefore
 never stop the other port's hits.
 
@@ -337,7 +340,8 @@ poisoned (section 5.3):
    that page (section 5.2), and the fill is then installed as below.
 #. Promotion enabled and a valid run entry of the same domain and region
    whose next page (``head + count + 1``) is the fill's page, whose next
-   frame (``frame + count + 1``) is the fill's frame, and whose permissions
+   frame (``frame + count + 1``, without wrapping past 0xFFFFFFFFFF) is the
+   fill's frame, and whose permissions
    equal the fill's: the run grows by one page. When it reaches 16 pages
    with an aligned frame, it becomes a 64 KB entry.
 #. Otherwise the fill becomes a one-page run entry (head = page offset,
@@ -370,8 +374,8 @@ invalidation is complete:
 - every way that it affects has been written;
 - every response that carries a removed translation has left its port.
 
-From the cycle after ``inv_done``, no response that carries a removed
-translation leaves the block, and a lookup accepted after ``inv_done``
+No response that carries a removed translation is taken at or after the
+edge at which ``inv_done`` rises, and a lookup accepted after ``inv_done``
 never returns one. A low ``rsp_ready`` therefore delays ``inv_done``.
 
 5.2 Cutting entries
@@ -379,8 +383,9 @@ never returns one. A low ``rsp_ready`` therefore delays ``inv_done``.
 
 A range of ``inv_count + 1`` pages from ``inv_va_page`` that crosses a
 region boundary is performed as two operations, one for each region (the
-two regions lie in different banks). In the set of each region, every valid
-way of the domain and region that overlaps the range is cut:
+two regions lie in different banks). A range that runs past page
+0xFFFFFFFFF wraps to page 0. In the set of each region, every valid way of
+the domain and region that overlaps the range is cut:
 
 - a way whose pages all lie in the range is removed;
 - a way that keeps pages on one side of the range keeps those pages;
@@ -390,8 +395,9 @@ way of the domain and region that overlaps the range is cut:
 
 A 64 KB entry that is cut becomes one or two run entries. ``inv_all``
 removes every translation of the domain in every set of both banks. It
-holds each bank's maintenance engine for about 1,030 cycles, and fills of
-that bank wait behind it.
+holds each bank's maintenance engine for about 1,030 cycles when no lookup
+uses the bank, and for up to about 2,050 when lookups do, since each of its
+256 reads can wait 4 cycles for them. Fills of that bank wait behind it.
 
 5.3 Walks in flight
 ~~~~~~~~~~~~~~~~~~~
@@ -447,8 +453,10 @@ invalidation in the block, clears the counters and sets the control
 register to its reset value. A ring access in progress ends with status
 retry, unless its response left within three ``ring_clk`` cycles of
 ``rst_n`` falling, before the node saw the reset. A ring request that arrives for this node while the core
-domain is in reset is answered with status retry. Ring flits for other
-nodes pass as usual.
+domain is in reset is answered with status retry. The clear after the
+release is not part of the reset: a ring request for this node that
+arrives during it is performed, and STATUS[0] reads 0 until the clear
+ends. Ring flits for other nodes pass as usual.
 
 The walker must cancel every outstanding walk and discard every fill that
 it holds while ``rst_n`` is asserted, so that no walk sent before the reset
@@ -459,8 +467,8 @@ is answered after it. Tags are used again after a reset.
 
 From the second or third ``ring_clk`` edge after ``ring_rst_n`` falls until
 the reset is released, ``ring_out_valid`` is low and incoming flits are
-dropped. A request sent in the first three ``ring_clk`` cycles after
-``ring_rst_n`` rises can also be dropped. A ring reset alone leaves lookups, fills and
+dropped. Any flit that arrives in the first three ``ring_clk`` cycles
+after ``ring_rst_n`` rises can also be dropped. A ring reset alone leaves lookups, fills and
 invalidations running, and keeps the registers. A register access already
 passed to the core domain completes there, and its response is discarded.
 
@@ -492,11 +500,11 @@ All registers are 32 bits. The following table lists them by word address.
 A write to a counter clears it. A write to a read-only register other than
 a counter is ignored with status done. Any other address answers status 2.
 
-=======  ============  ======  =====================================================
+=======  ============  ======  ====================================================================
 Address  Name          Access  Description
-=======  ============  ======  =====================================================
-0x000    CTRL          RW      [0] promote_en (reset 1), [1] scrub_en (reset 0)
-0x001    STATUS        RO      [0] cache ready, [15:8] MQ_DEPTH, [23:16] entries in use
+=======  ============  ======  ====================================================================
+0x000    CTRL          RW      [0] promote_en (reset 1), [1] scrub_en (reset 0), [31:2] read 0
+0x001    STATUS        RO      [0] cache ready, [15:8] MQ_DEPTH, [23:16] miss-queue entries in use
 0x002    MQ_HWM        RC      Highest miss-queue occupancy; a write clears it
 0x003    PARITY_LOC    RC      [31] valid, [16] bank, [15:8] set, [1:0] way of the last error
 0x010    CNT_RX        RC      Lookups accepted on the receive port
@@ -510,7 +518,7 @@ Address  Name          Access  Description
 0x018    CNT_FAULT     RC      Responses with fault not 0
 0x019    CNT_PARITY    RC      Parity errors found
 0x01A    CNT_CONFLICT  RC      Lost bank cycles, counted for each port
-=======  ============  ======  =====================================================
+=======  ============  ======  ====================================================================
 
 Counters are 32 bits and wrap. "RC" means read-only, cleared by a write.
 Events of the cycle in which a clearing write is performed are counted
@@ -539,7 +547,8 @@ Two fills of one page           Only one walk of a page is outstanding at a time
                                 later walks are installed in the order taken; the second
                                 changes nothing if equal, else replaces the page.
 Fill with an unknown tag        Taken and discarded.
-Two ports, one bank             Round robin between the ports; maintenance wins after it has
+Two ports, one bank             Round robin between the ports (the port that the bank granted
+                                last loses the next conflict); maintenance wins after it has
                                 waited 4 cycles, and always for its write cycle.
 Miss queue full                 ``req_ready`` falls (section 4.3); hits of the other port go on.
 ``rsp_ready`` low               Responses wait; after six, ``req_ready`` falls; ``inv_done``

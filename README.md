@@ -80,7 +80,7 @@ signoff` from a clean checkout of commit fe66f82) is in the next column.
 | Target | Limit | Run 25, release 1.1 | Run 18, release 1.0 | Source |
 |---|---|---|---|---|
 | Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | same | signoff bench |
-| Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | same | bench run `test=workload` |
+| Sustained lookups, both ports, 5% maintenance (misses and invalidations spread at random among the lookups, each walk answered within 60 cycles) | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | same | bench run `test=workload` |
 | Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | same | bench run `test=dr03` |
 | Bench on the synthesized and final netlists | pass | 18 of 18 runs | 18 of 18 | signoff gatesim |
 | Coverage | 90% lines and branches | 100% lines, 99.4% branches | same | signoff coverage |

@@ -133,8 +133,10 @@ after this cycle's events, it has more free slots than answered entries of
 the port that wait for one, its ``held`` is below ``MQ_DEPTH - 6``, the two
 ``held`` counts together are at most ``MQ_DEPTH - 2``, its skid buffer has
 room and the cache is ready. The miss queue counts each port's answered
-entries in a register (``ans_count``), because a fill can answer several
-lookups of a port at once and only one of them is on offer.
+entries without a slot in a register (``ans_count``), because a fill can
+answer several lookups of a port at once and only one of them is on offer.
+The count is registered, so an entry answered in a cycle claims its slot
+in the ready computed in the next cycle.
 
 3.4 Answers
 ~~~~~~~~~~~

@@ -67,7 +67,9 @@
       "+test=ordering +seed=3",
       "+test=reset_core +seed=4 +verilator+rand+reset+2",
       "+test=reset_ring +seed=5 +verilator+rand+reset+2",
-      "+test=reset_both +seed=6 +verilator+rand+reset+2"
+      "+test=reset_both +seed=6 +verilator+rand+reset+2",
+      "+test=miss_send",
+      "+test=answer_slots"
     ]
   },
   "spec": "doc/interface.rst",

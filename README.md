@@ -302,8 +302,8 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 
 | Command | What it does |
 |---|---|
-| `make sim` | Builds the bench with Verilator and runs all nine runs |
-| `make clock-gates` | The nine runs with a probe on every clock gate; fails on a gated clock edge in an idle window |
+| `make sim` | Builds the bench with Verilator and runs all eleven runs |
+| `make clock-gates` | The eleven runs with a probe on every clock gate; fails on a gated clock edge in an idle window |
 | `make clock-gates-fail` | The same on a copy of the RTL with the miss counter gate held open, which must fail |
 | `make cases` | Regenerates `tests/cases/*.hex` from `model/kmtt_model.py` |
 | `make lint` | Verilator lint of the RTL |

@@ -225,6 +225,7 @@ module kmtt_miss_queue
     logic          alloc_join;
     logic          send_here;
     logic          sent_here;
+    logic          wait_next;
     logic          filling_here;
     logic          answer_here;
     logic          rewalk_here;
@@ -379,8 +380,11 @@ module kmtt_miss_queue
     assign tx_ready_mask[i] = (state_q[i] == ANSWERED) & lookup_q[i].port;
     assign answered_mask[i] = (state_q[i] == ANSWERED) | (state_q[i] == DELIVERING);
     assign freed_mask[i]    = free_mask[i];
-    assign rx_wait_next[i]  = (state_next == ANSWERED) & ~lookup_q[i].port;
-    assign tx_wait_next[i]  = (state_next == ANSWERED) & lookup_q[i].port;
+    // Answered after this cycle, from the events alone
+    // Not read from state_next, which the late miss_ready reaches.
+    assign wait_next        = ((state_q[i] == ANSWERED) & ~take_here) | (((state_q[i] == WALK) | (state_q[i] == FILLING)) & answer_here);
+    assign rx_wait_next[i]  = wait_next & ~lookup_q[i].port;
+    assign tx_wait_next[i]  = wait_next & lookup_q[i].port;
   end
 
   // Allocation slots: bank 0 takes the lowest free entry, bank 1 the highest

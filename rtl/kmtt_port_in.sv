@@ -72,10 +72,14 @@ module kmtt_port_in
   logic       ready_next;
   logic       token;
   logic [6:0] claim;
-  logic       room;
-  logic       slot_free;
-  logic       held_below;
-  logic       shared_below;
+  logic [1:0] count_idle;
+  logic [1:0] count_busy;
+  logic [2:0] slots_idle;
+  logic [2:0] slots_busy;
+  logic [6:0] held_idle;
+  logic [6:0] held_busy;
+  logic       ready_idle;
+  logic       ready_busy;
 
   assign incoming.va  = req_va;
   assign incoming.dom = req_dom;
@@ -121,13 +125,28 @@ module kmtt_port_in
 
   // Readiness for the next cycle
   // Every answered entry of the port that is left without a slot claims
-  // one, not only the entry on offer.
-  assign claim        = ans_count - {6'd0, token};
-  assign room         = (count_next != 2'd2);
-  assign slot_free    = ({4'd0, slots_next} > claim);
-  assign held_below   = ({1'b0, held_next} < HELD_CAP);
-  assign shared_below = ({1'b0, held_next} + {1'b0, other_held} <= SHARED_CAP);
-  assign ready_next   = cache_ready & room & slot_free & held_below & shared_below;
+  // one, not only the entry on offer. Readiness is formed for both
+  // outcomes of this cycle's acceptance, so that req_valid, a late input,
+  // only selects between them.
+  assign claim      = ans_count - {6'd0, token};
+  assign count_idle = count_q - {1'b0, issue};
+  assign count_busy = count_idle + 2'd1;
+  assign slots_idle = slots_q - {2'b00, token} + {2'b00, rsp_leave} + {2'b00, res_miss_event};
+  assign slots_busy = slots_idle - 3'd1;
+  assign held_idle  = held_q - {6'd0, res_hit_event} - {6'd0, mq_free};
+  assign held_busy  = held_idle + 7'd1;
+
+  assign ready_idle = cache_ready
+                    & (count_idle != 2'd2)
+                    & ({4'd0, slots_idle} > claim)
+                    & ({1'b0, held_idle} < HELD_CAP)
+                    & ({1'b0, held_idle} + {1'b0, other_held} <= SHARED_CAP);
+  assign ready_busy = cache_ready
+                    & (count_busy != 2'd2)
+                    & ({4'd0, slots_busy} > claim)
+                    & ({1'b0, held_busy} < HELD_CAP)
+                    & ({1'b0, held_busy} + {1'b0, other_held} <= SHARED_CAP);
+  assign ready_next = accept ? ready_busy : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -302,6 +302,8 @@ answers every waiting lookup with fault 2. The block never caches a fault.
 The walker must answer each miss with exactly one fill that carries the
 miss's tag, domain and page. Fills may come in any order. ``miss_tag`` is
 the index of the miss-queue entry that holds the first lookup of the page.
+A lookup that misses in bank 0 takes the lowest free entry, and one that
+misses in bank 1 the highest free entry.
 A tag is not used again until its fill has been taken.
 
 4.3 Flow control

@@ -12,6 +12,17 @@ is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
 ![Routing layers M2 to M7 of run 25, release 1.1](runs/pictures/2026-12-27_25_layout.png)
 
+The RTL changed after release 1.1, at commits 6f1f09b and a4ca201. A
+miss held on the miss pins by a low `miss_ready` is now poisoned by an
+invalidation only once the walker has taken it, and a port keeps a free
+slot for every answered lookup of its own that waits for one, not only
+for the one on offer (interface 4.3 and 5.3). Release 1.1's database was
+built from the RTL of c507873, which walks such a miss a second time and
+can accept a new lookup ahead of a second answered lookup. Values are
+correct in both. The current RTL is not yet laid out and signed off: run
+28, `make signoff NUM_CORES=15` in a clean clone of a4ca201, is in
+progress (section "Current RTL").
+
 Release 1.1 is run 25 and is signed off. `make signoff NUM_CORES=15` in
 a clean clone of the flow of commit 0ee7ce9 (empty HOME, CI=true, its
 own build folder) built the block from RTL to GDS, ran the three ECO
@@ -54,19 +65,23 @@ model in a session of its own, and record runs 24 to 26.
 
 ## RTL freeze
 
-The RTL is frozen at the RTL of commit `c507873` (unchanged since), with
-`MQ_DEPTH` = 16 and K = 19 scan chains (18 core chains of 315 or 316
-flops, one ring chain of 109). The outline that 52% starting utilization
-gives on the frozen scan netlist (5,516.0 um2 of cells and 8,426.9 um2 of
-macros) is fixed in `flow/config.mk`:
+The RTL is frozen at the RTL of commit `a4ca201`, with `MQ_DEPTH` = 16
+and K = 19 scan chains (18 core chains of 315 or 316 flops, one ring
+chain of 109). Release 1.1 was built from the RTL of commit `c507873`.
+The outline that 52% starting utilization gave on that RTL's scan
+netlist (5,516.0 um2 of cells and 8,426.9 um2 of macros) is fixed in
+`flow/config.mk` and kept for the current RTL, so that the block's
+footprint at the NIC top does not change:
 
 | Item | Width | Height | Area |
 |---|---|---|---|
 | Die | 211.464 um | 133.920 um | 28,319 um2 |
 | Core | 207.144 um | 129.600 um | 26,846 um2 |
 
-Utilization on the floorplan database is 51.9%. Later fixes go to
-synthesis settings, the flow and the ECO stage, not to the RTL.
+Utilization on release 1.1's floorplan database is 51.9%. The current
+RTL's scan netlist has 5,677.6 um2 of cells, which gives 52.5% on the
+same outline (run 28's floorplan log), inside the floorplan check's
+52% +/- 1%.
 
 ## Targets and results
 
@@ -85,7 +100,7 @@ signoff` from a clean checkout of commit fe66f82) is in the next column.
 | Bench on the synthesized and final netlists | pass | 18 of 18 runs | 18 of 18 | signoff gatesim |
 | Coverage | 90% lines and branches | 100% lines, 99.4% branches | same | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control, one survivor (below) | same | signoff mutants |
-| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs (RTL unchanged) | same | `make clock-gates` |
+| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs on the RTL of c507873 | same | `make clock-gates` |
 | Equivalence, RTL to netlist | proved | pass (5,731 of 5,815 register next states and 868 of 878 macro inputs proved, the rest by 64 random runs) | pass (5,242 of 5,815 and 862 of 878 proved) | signoff rtl |
 | Equivalence, synthesized to final netlist | proved | pass (5,770 of 5,770 registers, 878 of 878 macro inputs) | pass | signoff equiv |
 | Instances | about 48,000 | 47,907 placed; 51,166 routed without fill | 47,893 placed; 51,602 routed without fill | `scripts/count_cells.tcl` |
@@ -129,10 +144,11 @@ Closed at this commit:
   clock plan in 4.4 and the power grid in 5.5), review table
   (`doc/design_review.rst`), Murphi models (`doc/model_check.rst`,
   `make model`) and integration notes (`doc/integration.rst`).
-- RTL of every unit at full size, frozen.
-- The bench (nine runs) on RTL and on both netlists, with coverage and
-  mutants above their bars; the clock-gate probe check (`make
-  clock-gates`).
+- RTL of every unit at full size, frozen at a4ca201.
+- The bench (eleven runs) on the current RTL, with coverage and mutants
+  above their bars, and the clock-gate probe check (`make clock-gates`)
+  (section "Current RTL"). Release 1.1's netlists were checked by the
+  nine runs that the bench had then.
 - The flow from synthesis to GDS: constraints for `func` and `shift`,
   synthesis without FSM recoding, scan swap, stitch with port buffers and
   reorder by clock leaf, a buffer tree of its own for `scan_en`, the
@@ -187,6 +203,9 @@ Closed at this commit:
   flow checks 185 s, early sign-off 105 s, clock gates 206 s).
 
 Open:
+- The current RTL is not laid out and signed off yet. Run 28 (`make
+  signoff` from a clean clone of a4ca201) is in progress; release 1.1
+  carries the RTL of c507873 with the two lookup-path faults above.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,
@@ -223,6 +242,37 @@ Open:
   round 1 h 28 min to 1 h 34 min with its slack run and reports,
   sign-off and own checks 17 min), longer than the machine stays up, so
   a build is resumed in its folder (run 25 twice).
+
+## Current RTL
+
+The following table gives the function checks on the RTL of a4ca201 with
+the bench of commit 1c42d19. The two runs `miss_send` and `answer_slots`
+check the rules of interface 5.3 (a miss on the pins that the walker has
+not taken is not poisoned, for every miss-queue entry) and 4.3 (answered
+lookups of a port take freed slots before new lookups of that port, and
+leave the other port's slots free). On the RTL of release 1.1 (c507873)
+both fail: `miss_send` with 21 errors (each a second walk of the page),
+`answer_slots` with 10 (a new lookup accepted after 2 responses where
+k + 1 were due).
+
+| Check | Limit | RTL of a4ca201 | Source |
+|---|---|---|---|
+| Bench runs | pass | 11 of 11 (3.7 s of run time) | `make sim` |
+| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | `make sim` |
+| Sustained lookups, both ports, 5% maintenance | at least 1.3 per cycle | 1.386 per cycle (5.50% maintenance) | bench run `test=workload` |
+| Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | bench run `test=dr03` |
+| Coverage | 90% lines and branches | 100% lines (728 of 728), 99.4% branches (358 of 360) | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control (the counter gate survivor below) | signoff mutants |
+| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 11 runs | `make clock-gates` |
+
+Run 27, the first clean build of 6f1f09b, was stopped at detailed route:
+its answered-entry count and `req_ready` missed setup because
+`miss_ready` and `req_valid` reached them. Commit a4ca201 restructured
+both (equivalent by yosys `equiv_simple`), and run 28's clock tree stage
+then read setup +11.56 ps and hold +9.99 ps, and its global route +10.4
+ps and +10.0 ps after repair (`runs/2026-12-28_27_rtl_answer_count_timing.rst`).
+Run 28's figures at the end of this commit's session are in
+`runs/runs.csv`.
 
 ## Release 1.1
 

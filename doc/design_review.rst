@@ -84,3 +84,33 @@ DR-16  high      An invalidation taken at W+1 of a fill poisons a leader in   Po
 DR-17  high      A miss that joins its group in the cycle the group is        Such a miss starts a new walk                                run ``test=ordering``; the model checks the join rule   passes
                  answered is never answered
 =====  ========  ===========================================================  ===========================================================  ======================================================  ============
+
+4. Review of the miss-send and slot change
+------------------------------------------
+
+The change that keeps a leader in PRESENTED until ``miss_ready`` takes
+its miss, and that counts each port's answered entries for ``req_ready``
+(plan 3.3 to 3.7), was reviewed on the RTL of commit a4ca201 with a
+throwaway copy that checked slot conservation, the answered-entry count,
+the single presented leader and the queue bounds at every edge of the
+eleven bench runs. No deadlock, lost slot or lost answer was found. The
+following table lists its findings.
+
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+Id     Severity  Failing case                                                 Fix                                                          Shown by                                                State
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+DR-18  low       Five responses wait with ``rsp_ready`` low and one slot is   Interface 4.3 states that a slot that ``req_ready``          run ``test=answer_slots`` (k + 1 responses before a     stated
+                 offered; a fault fill answers a lookup, and a new lookup     already offers when a lookup is answered can go to a new     new lookup, k = 1 to 4)
+                 takes the offered slot in the next cycle                     lookup; counting this cycle's answers would put a
+                                                                              population count on the ``req_ready`` path
+DR-19  low       A range crossing a region boundary is taken by both          In the deferred cycle, poison WALK leaders only              the review's own bench; the bench cannot see the        open
+                 engines in one cycle; bank 1's poison comes a cycle later                                                                 start cycle at the pins
+                 and poisons the presented miss taken in that cycle, so its
+                 page is walked twice
+DR-20  low       Plan 3.5 said misses are sent in index order, and 3.6 that   Plan 3.5 and 3.6 state the round robin and that only the     reading of ``kmtt_miss_queue``                          fixed
+                 a poisoned leader sends its group back to SEND               leader returns to SEND
+=====  ========  ===========================================================  ===========================================================  ======================================================  ============
+
+DR-19 is not in the RTL of a4ca201, which run 28 lays out. It costs one
+walk for a miss taken in the one cycle after a crossing range starts in
+both banks, and breaks no rule that the ports show.

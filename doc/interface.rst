@@ -314,7 +314,8 @@ entry for it. Each port has six response slots. A lookup holds its slot
 until its response leaves the port, except that a lookup that misses gives
 its slot back while it waits for the walk and takes a slot again when it is
 answered. An answered lookup takes a free slot before the port accepts a
-new lookup.
+new lookup. Because ``req_ready`` is registered, a slot that ``req_ready``
+already offers when the lookup is answered can still go to a new lookup.
 
 The miss queue has ``MQ_DEPTH`` entries (16). A port accepts a lookup only
 when fewer than ``MQ_DEPTH - 6`` of its own lookups are in flight or
@@ -406,7 +407,8 @@ uses the bank, and for up to about 2,050 when lookups do, since each of its
 
 When an invalidation starts, every walk of a page that it covers, whose
 miss has been sent and whose fill has not yet started to install, is
-poisoned. A poisoned walk's fill, translation or fault, is not installed
+poisoned. For a range that crosses a region boundary, a miss of the upper
+region taken in the cycle after the invalidation starts is poisoned too. A poisoned walk's fill, translation or fault, is not installed
 and not given to its lookups. The block sends the miss again with the same
 tag, and the lookups wait for the new fill. A fill that started to install
 before the invalidation started is installed and then cut, and its answers

@@ -182,8 +182,8 @@ A result that misses compares its {dom, page} with every leader in SEND,
 PRESENTED, WALK or FILLING. On a match it joins that group. Otherwise it
 becomes a new leader in SEND. Two misses can arrive in one cycle, one from
 each bank; they are for different pages. Misses are loaded into the miss
-output register in index order of leaders in SEND, one a cycle, with
-``miss_tag`` = leader index. The leader stays in PRESENTED until
+output register one a cycle, round robin over the leaders in SEND from the
+entry after the one loaded last, with ``miss_tag`` = leader index. The leader stays in PRESENTED until
 ``miss_ready`` takes the miss, and only then moves to WALK.
 
 3.6 Fill path
@@ -191,8 +191,8 @@ output register in index order of leaders in SEND, one a cycle, with
 
 The fill input takes one fill and reads the leader named by its tag. It
 discards the fill when that entry is not a leader in WALK of the same
-domain and page. A poisoned leader sends its group back to SEND and the
-fill is discarded. A fault fill is answered at once. A translation fill is
+domain and page. A poisoned leader goes back to SEND, the members of its
+group stay in WALK, and the fill is discarded. A fault fill is answered at once. A translation fill is
 offered to the maintenance engine of its bank; the leader moves to FILLING
 when the engine takes it, and the engine signals ``fdone`` at W+4.
 
@@ -238,6 +238,11 @@ iop_take               bank         The engine starts the operation; poison is a
 iop_done               bank         W+3 of the operation's last write
 poison_*               inv queue    dom, all, region, lo, hi to the miss queue at iop_take
 =====================  ===========  =======================================================
+
+The miss queue takes one poison a cycle. When both engines take in the
+same cycle, bank 1's poison is applied in the next cycle. The presented
+leader whose miss is taken in that next cycle is then poisoned as well,
+one cycle after bank 1's operation started.
 
 When every operation of the invalidation is done, the queue snapshots the
 miss-queue entries in ANSWERED or DELIVERING and waits until each of them

@@ -408,8 +408,9 @@ uses the bank, and for up to about 2,050 when lookups do, since each of its
 When an invalidation starts, every walk of a page that it covers, whose
 miss has been sent and whose fill has not yet started to install, is
 poisoned. For a range that crosses a region boundary, a miss of a page of
-in bank 1 taken in the cycle after the invalidation starts is poisoned too. A poisoned walk's fill, translation or fault, is not installed
-and not given to its lookups. The block sends the miss again with the same
+the range in bank 1 that is taken in the cycle after the invalidation
+starts is poisoned too. A poisoned walk's fill, translation or fault, is
+not installed and not given to its lookups. The block sends the miss again with the same
 tag, and the lookups wait for the new fill. A fill that started to install
 before the invalidation started is installed and then cut, and its answers
 leave before ``inv_done``. The walker must read the page table after it

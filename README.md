@@ -206,6 +206,12 @@ Open:
 - The current RTL is not laid out and signed off yet. Run 28 (`make
   signoff` from a clean clone of a4ca201) is in progress; release 1.1
   carries the RTL of c507873 with the two lookup-path faults above.
+- DR-19 (`doc/design_review.rst` section 4): when both engines take an
+  invalidation whose range crosses a region boundary in one cycle, bank
+  1's poison comes a cycle later and poisons the presented miss that is
+  taken in that cycle, so its page is walked twice. The fix is written in
+  the review table, not in the RTL of a4ca201 that run 28 lays out. The
+  bench cannot see the start cycle at the pins, so no bench run shows it.
 - One mutant survives in the sign-off count: the clock-gate enable of the
   miss counter held open. The counter then reloads its own value, so no
   port changes, only power. `make clock-gates` catches it in every run,

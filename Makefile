@@ -35,7 +35,7 @@ signoff-bench:
 
 # The whole build from a clean checkout to the ECO's GDS, the sign-off
 # command on that database, then the own checks that it does not make.
-FINAL_RESULTS := build/flow/results/asap7/klamath_mtt/eco3
+FINAL_RESULTS := build/flow/results/asap7/klamath_mtt/eco4
 FINAL_ODB     := $(FINAL_RESULTS)/6_final.odb
 FULL_OUT      := $(BUILD)/signoff/full
 
@@ -45,7 +45,7 @@ signoff-own:
 	$(MAKE) --no-print-directory xreset SCAN_ODB=$(FINAL_ODB)
 	KMTT_ODB=$(FINAL_ODB) KMTT_NETLIST=$(FINAL_RESULTS)/6_final.v $(OPENROAD_CHECK) scripts/check_macro_views.tcl
 
-signoff: eco3
+signoff: eco4
 	status=0; \
 	signoff run $(CONFIG) -D results=$(FINAL_RESULTS) --out $(FULL_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

@@ -2,10 +2,12 @@
 # eco.mk : repair rounds on the routed block, one flow variant a round
 # ============================================================================
 
-# Three rounds. Round eco starts from the base flow's routed database and
+# Four rounds. Round eco starts from the base flow's routed database and
 # splits clock nets with slow routed wires. Round eco2 starts from round
 # eco's database and balances the clock tree. Round eco3 starts from round
-# eco2's database and repairs slew, setup and hold. The clock rounds change
+# eco2's database and repairs slew, setup and hold. Round eco4 starts from
+# round eco3's database and splits clock leaves whose flops still see a
+# clock-pin slew over the limit. The clock rounds change
 # no data path and the repair round no clock net, so the repair times every
 # clock net on its routed wires (run 20: a clock leaf that round eco2 split
 # in the same session as its hold repair reached its flops 29.5 ps later
@@ -14,15 +16,18 @@ ECO_ROOT        := $(FLOW_BUILD)/results/asap7/klamath_mtt
 ECO_FROM_eco    := base
 ECO_FROM_eco2   := eco
 ECO_FROM_eco3   := eco2
+ECO_FROM_eco4   := eco3
 ECO_STEPS_eco   := split
 ECO_STEPS_eco2  := balance
 ECO_STEPS_eco3  := repair
+ECO_STEPS_eco4  := slew
 # Repair margins in ps, for the wire of the nets that the repair creates or
 # reconnects, which it times without wire: run 13's round read +5.2 ps of
 # setup and +5 ps of hold where sign-off then read -7.2 ps and -4.4 ps.
 ECO_MARGINS_eco  :=
 ECO_MARGINS_eco2 :=
 ECO_MARGINS_eco3 := KMTT_ECO_SETUP_MARGIN=15 KMTT_ECO_HOLD_MARGIN=12
+ECO_MARGINS_eco4 :=
 ECO_SCRIPTS     := flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl
 ECO_ATTEMPTS    := 3
 ECO_LOGS        := $(FLOW_BUILD)/logs/asap7/klamath_mtt
@@ -32,7 +37,7 @@ ECO_LOGS        := $(FLOW_BUILD)/logs/asap7/klamath_mtt
 # database serves as well (ECO_PARASITICS).
 ECO_PARASITICS ?=
 
-.PHONY: eco eco2 eco3
+.PHONY: eco eco2 eco3 eco4
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_ROOT)/eco/6_final.gds
@@ -42,6 +47,9 @@ eco2: eco
 
 eco3: eco2
 	$(MAKE) --no-print-directory $(ECO_ROOT)/eco3/6_final.gds
+
+eco4: eco3
+	$(MAKE) --no-print-directory $(ECO_ROOT)/eco4/6_final.gds
 
 # A round follows its starting database, not that database's GDS, which
 # the flow's finish step may stream again without a change.
@@ -90,3 +98,4 @@ eco-route:
 $(eval $(call eco_round,eco))
 $(eval $(call eco_round,eco2))
 $(eval $(call eco_round,eco3))
+$(eval $(call eco_round,eco4))

@@ -59,12 +59,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [footprint $inst]
 }
 
-# The round's steps: split and balance edit the clock tree, repair
+# The round's steps: split, balance and slew edit the clock tree, repair
 # repairs slew, setup and hold. A round either edits the clock or repairs,
 # never both: the repair then times every clock net on its routed wires.
 set eco_steps $::env(KMTT_ECO_STEPS)
 utl::info FLW 987 "round steps: $eco_steps"
-if {"repair" in $eco_steps && ("split" in $eco_steps || "balance" in $eco_steps)} {
+if {"repair" in $eco_steps && ("split" in $eco_steps || "balance" in $eco_steps || "slew" in $eco_steps)} {
   utl::error FLW 988 "round steps $eco_steps: a round edits the clock or repairs, not both"
 }
 

@@ -284,3 +284,71 @@ if {"balance" in $eco_steps} {
   }
   utl::info FLW 982 "[llength $resizes] clock leaf buffers resized"
 }
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# After the repair round, a leaf whose flops still see more than the
+# clock-pin slew limit (60 ps at TT) read at the slow corner, where slews
+# are higher, and lie far from their driver, gets a BUFx12f at the
+# centre of its flops. The split's delay is taken as the buffer's 25 ps
+# less the wire delay from the driver to the latest flop, which the new
+# buffer takes off the driver's net (run 28: a leaf of 7 flops 34 um from
+# its BUFx16f, 18.3 ps of wire, 62.3 ps of slew at SS and 60.1 ps at TT,
+# which the balance step could only resize on its 25 ps estimate).
+if {"slew" in $eco_steps} {
+  sta::worst_slack_cmd max
+  set slew_limit     60.0
+  set far_distance   15000
+  set buffer_delay   25.0
+  set split_margin   3.0
+  set leaves [clock_leaves]
+  set latest -1e9
+  foreach leaf $leaves {
+    foreach sink [lindex $leaf 1] {
+      set latest [expr {max($latest, [get_property [clock_pin $sink] arrival_max_rise])}]
+    }
+  }
+  set count 0
+  foreach leaf $leaves {
+    lassign $leaf driver sinks
+    set slew [tcl::mathfunc::max {*}[lmap sink $sinks {get_property [clock_pin $sink] slew_max_rise}]]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set output [clock_output $driver]
+    set start  [get_property [clock_pin $output] arrival_max_rise]
+    set high   [tcl::mathfunc::max {*}[lmap sink $sinks {get_property [clock_pin $sink] arrival_max_rise}]]
+    lassign [clock_pin_centre $output] dx dy
+    set distance 0
+    set sum_x    0.0
+    set sum_y    0.0
+    foreach sink $sinks {
+      lassign [clock_pin_centre $sink] x y
+      set distance [expr {max($distance, abs($x - $dx) + abs($y - $dy))}]
+      set sum_x    [expr {$sum_x + $x}]
+      set sum_y    [expr {$sum_y + $y}]
+    }
+    set estimate [expr {$buffer_delay - ($high - $start)}]
+    if {$distance <= $far_distance || $high + $estimate > $latest - $split_margin} {
+      utl::warn FLW 992 [format "%s: %d flops up to %.1f ps of slew, %.1f um away, not split" \
+        [$driver getName] [llength $sinks] $slew [expr {$distance / 1000.0}]]
+      continue
+    }
+    utl::info FLW 991 [format "%s: %d flops up to %.1f ps of slew, %.1f um away, %.1f ps of wire, split" \
+      [$driver getName] [llength $sinks] $slew [expr {$distance / 1000.0}] [expr {$high - $start}]]
+    set name   "clkecoslew_[incr count]"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm Y] connect $net
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+  }
+  utl::info FLW 993 "$count clock leaves split for slew after the repair"
+}

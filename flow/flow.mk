@@ -63,7 +63,7 @@ timing:
 # against sign-off's, one session a corner as sign-off times them: with
 # both corners loaded, the port delays' reference pins take mixed
 # latencies (run 24: hold 0.15 ps below the FF session's).
-# TIMING_VARIANT = eco3 reads the ECO's final database instead.
+# TIMING_VARIANT = eco4 reads the ECO's final database instead.
 TIMING_VARIANT ?= base
 
 timing-final:

@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_HOME       ?= /opt/orfs/flow
-HANDOFF_ODB     ?= build/flow/results/asap7/klamath_mtt/eco3/6_final.odb
+HANDOFF_ODB     ?= build/flow/results/asap7/klamath_mtt/eco4/6_final.odb
 HANDOFF_GDS     ?= $(dir $(HANDOFF_ODB))6_final.gds
 HANDOFF_CORES   ?= 4
 HANDOFF_BUILD   := $(CURDIR)/build/handoff

@@ -156,13 +156,15 @@ Closed at this commit:
   power grid of plan 5.5, placement without the wire-length improver, the
   clock tree of plan 4.4, timing repair with the constraints read again,
   routing, fill and GDS.
-- The ECO stage (`flow/eco.mk`), three rounds on the routed database,
+- The ECO stage (`flow/eco.mk`), four rounds on the routed database,
   each on sign-off's parasitics of its starting database: round `eco`
   splits clock nets with slow routed wires; round `eco2` delays early
   clock leaves and splits a leaf with slow clock pins; round `eco3`
   repairs slew, setup (by cell size and threshold only) and hold on the
   routed and extracted clock tree, with estimated wires on the nets that
-  it reconnects. Each round legalizes with padding and routes the changed
+  it reconnects; round `eco4` (from commit 80afdc3) splits a clock leaf
+  whose flops still see more than 60 ps of slew at SS. Release 1.1 was
+  built with the first three rounds. Each round legalizes with padding and routes the changed
   nets and the nets beside moved cells. The route is a stage of its own
   that starts again after DRT-1231 with the failing pin's net routed
   again, gives guides to nets that the incremental global route left
@@ -203,9 +205,16 @@ Closed at this commit:
   flow checks 185 s, early sign-off 105 s, clock gates 206 s).
 
 Open:
-- The current RTL is not laid out and signed off yet. Run 28 (`make
-  signoff` from a clean clone of a4ca201) is in progress; release 1.1
-  carries the RTL of c507873 with the two lookup-path faults above.
+- The current RTL is not signed off yet. Run 28 (`make signoff` from a
+  clean clone of a4ca201) built it through round `eco3` with 0 router
+  violations. Sign-off on that database failed two checks. `clocks`
+  failed on one flop's clock pin, at 60.098 ps of slew at TT against
+  60 ps. `record` failed because five figures moved with the RTL change
+  (synthesized cells, cell area, wire length, excepted endpoints and the
+  workload's maintenance share). Round `eco4` (commit 80afdc3) was added
+  for the slew and is running in run 28's folder; the figures are to be
+  recorded again once the database passes. Release 1.1 carries the RTL of
+  c507873 with the two lookup-path faults above.
 - DR-19 (`doc/design_review.rst` section 4): when both engines take an
   invalidation whose range crosses a region boundary in one cycle, bank
   1's poison comes a cycle later and poisons the presented miss that is
@@ -366,17 +375,18 @@ database (6 cores); and the clock-gate check (1 core). Each step's log in
 | `make model` | Murphi models of the ordering rules (installs `rumur`; outside CI) |
 | `make ci-flow` | Synthesis through placement and the project's flow checks |
 | `make finish` | The flow to the final database and GDS (run 12: about three hours from the clock tree on 15 threads) |
-| `make timing-final` | Routed timing of both modes from the flow's own SPEF, one session a corner (`TIMING_VARIANT=eco3` for the last ECO round's database) |
+| `make timing-final` | Routed timing of both modes from the flow's own SPEF, one session a corner (`TIMING_VARIANT=eco4` for the last ECO round's database) |
 | `make eco` | First ECO round on the routed database: clock nets with slow wires split, as the `eco` flow variant |
 | `make eco2` | Second ECO round on round `eco`'s database: early clock leaves delayed, a leaf with slow clock pins split, as the `eco2` variant |
 | `make eco3` | Third ECO round on round `eco2`'s database: slew, setup and hold repair, as the `eco3` variant |
+| `make eco4` | Fourth ECO round on round `eco3`'s database: clock leaves still over the clock-pin slew limit split, as the `eco4` variant |
 | `make clock-check` | Clock insertion and skew at SS, TT and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make scan-flush`, `make xreset` | Scan flush and four-state reset on a database's netlist (`SCAN_ODB`) |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty per corner and pin order |
 | `make handoff-check`, `make handoff-model-check` | The views' own checks; each corner's model arcs against the block's timing at that corner (`-fail` targets show each failing on a damaged copy) |
 | `make pictures` | Layout and clock tree pictures of the final database |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | The whole build through the three ECO rounds, the sign-off command and the own checks on round `eco3`'s final database |
+| `make signoff` | The whole build through the four ECO rounds, the sign-off command and the own checks on round `eco4`'s final database |
 | `make release` | `signoff run --release` on the final database that `make signoff` left, into `build/signoff/release` (does not rebuild) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only

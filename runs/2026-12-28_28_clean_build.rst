@@ -1,0 +1,122 @@
+..
+   ==========================================================================
+   2026-12-28_28_clean_build.rst : make signoff from a clean checkout, a4ca201
+   ==========================================================================
+
+Run 28: ``make signoff`` from a clean checkout of the lookup-path RTL
+=====================================================================
+
+Run 28 builds the RTL of commit a4ca201 (a miss is sent when
+``miss_ready`` takes it; ready keeps a slot for every answered lookup of
+the port) with the flow of release 1.1, from a clean clone in its own
+build folder, HOME empty, CI=true, 15 threads. The outline of release 1.1
+is kept.
+
+1. How it was run
+-----------------
+
+==========  ==========================================================  ===========================
+Start, UTC  Command                                                     Stages
+==========  ==========================================================  ===========================
+16:17       ``make signoff NUM_CORES=15`` in a clean clone of           synthesis to sign-off of
+            a4ca201                                                     round ``eco3``'s database
+20:10       ``git pull`` to commit 80afdc3, then ``make signoff         round ``eco4``, sign-off,
+            NUM_CORES=15`` with ``ECO_PARASITICS`` set to the first     own checks
+            sign-off's parasitics
+==========  ==========================================================  ===========================
+
+Between a4ca201 and 80afdc3 the bench (``tb/klamath_mtt_tb.sv``), the
+documents, the records, and the ECO stage's files changed. The ECO change
+adds round ``eco4`` and a ``slew`` step that runs only in that round, so
+rounds ``eco`` to ``eco3`` do not change. make would still have run them
+again, because ``flow/eco.tcl`` and ``flow/eco_clock.tcl`` are newer than
+their results. Their final databases and GDS files were therefore given
+the current time by ``touch``, and the ORFS ``finish`` step then streamed
+the base GDS again from the same DEF.
+
+2. Base flow
+------------
+
+The scan netlist has 5,677.6 um2 of cells, 52.49% utilization on the
+floorplan database (``scripts/check_floorplan.tcl``), inside the check's
+52% +/- 1%. ``make flow-checks`` on the placed database passed::
+
+    utilization at the floorplan: 52.49 % (cells and macros over the core)
+    chain 17:  316 flops, clocks clk 316, scan_in[17] to scan_out[17]
+    total               49844      14529.4
+    count_cells: PASS
+
+The placement has 49,844 instances (release 1.1: 47,907), 1,844 over the
+estimate of about 48,000 (3.8%).
+
+The clock tree stage inserted 1,681 hold buffers and ended at setup
++11.56 ps and hold +9.99 ps. The global route gave 538,659 um with no
+overflow and its repair ended at setup +10.4 ps and hold +10.0 ps (172
+hold buffers). The detailed route took 1 h 02 min (25.5 GB at peak) and
+went 19,658, 3,280, 2,378, 105, 9, 4, 4, 0 violations, for 450,567 um.
+
+3. ECO rounds
+-------------
+
+==========  ================================================  ===========  ===========  ==========  ===========
+Round       Edits                                             Start setup  Start hold   Route       Wire
+==========  ================================================  ===========  ===========  ==========  ===========
+``eco``     12 clock nets split                               -39.0 ps     +3.1 ps      0 viol.     450,400 um
+``eco2``    1 leaf delayed, 2 leaf buffers resized            -37.9 ps     -6.9 ps      0 viol.     450,399 um
+``eco3``    51 cells resized, 182 hold buffers, 9 slew        -37.9 ps     -6.9 ps      0 viol.     450,583 um
+            buffers; repair read +16.7 ps and +12.0 ps
+==========  ================================================  ===========  ===========  ==========  ===========
+
+The start figures are sign-off's slack runs on each round's starting
+database (setup at SS, hold at FF).
+
+4. Sign-off of round ``eco3``'s database
+----------------------------------------
+
+The whole ``signoff run`` on round ``eco3``'s database gave::
+
+    FAIL  clocks       14 of 16 items passed, 371 s
+            fail slew/func/TT: 60.098 ps (at most 60), u_bank0/u_maint/res_upper_entry[2]$_DFF_P_/CLK; 1 of 5780 pins over
+    FAIL  record       18 of 23 items passed, 0 s
+            fail cell_area_um2: 6403.1, recorded as 6201 (within 124)
+            fail synth_cells: 46425, recorded as 44543 (within 891)
+            fail wire_length_um: 4.5058e+05, recorded as 4.3547e+05 (within 8.71e+03)
+    figures: ... setup_slack_ns=0.011697 hold_slack_ns=0.010632 ...
+    SIGNOFF FAIL klamath_mtt (not signed off): 26 passed; failed: clocks, record
+
+``record`` also failed on the excepted endpoints (3,406 against 3,386)
+and the workload's maintenance share (5.5% against 5.17%). Every other
+check passed: setup +11.7 ps at SS, hold +10.6 ps, 0 router violations,
+drc, lvs, ir, equiv, rtl and gatesim. The clone held the bench of
+a4ca201, before the runs ``miss_send`` and ``answer_slots`` covered every
+miss-queue entry, so ``mutants`` reported two survivors in the "all" draw
+(28 of 30, above the bar of 85%); the bench of 1c42d19 catches both
+(``signoff run --only lock,design,bench,coverage,mutants`` in the working
+copy: 30 of 30). The own checks passed: clock insertion at most
+265.6 ps (SS), skew 62.7, 49.4 and 44.5 ps at SS, TT and FF, scan flush
+of 19 chains, 9 of 9 control outputs known, and the final netlist's
+macro check.
+
+The failing leaf drives 7 flops of ``u_bank0/u_maint`` up to 37.5 um
+(Manhattan) from its BUFx16f. With sign-off's parasitics its wire takes
+19.8 ps to the latest flop, and the flops see 58.1 to 62.3 ps of slew at
+SS and 55.6 to 60.1 ps at TT. Round ``eco2``
+had resized its driver from BUFx12f to BUFx16f, since its split estimate
+of 25 ps put the flops (241.3 ps at SS) above the tree's latest sink
+(265.6 ps) less 3 ps. Hold into these flops at FF was at least 14.8 ps.
+
+Round ``eco4`` (commit 80afdc3) splits such a leaf after the repair
+round, with the estimate taken as 25 ps less the wire delay that the new
+buffer takes off the driver's net.
+
+5. Round ``eco4``
+-----------------
+
+The round split the one leaf that sign-off had found::
+
+    [INFO FLW-0991] clkbuf_4_0__f_u_bank0\/u_maint\/compute_clk: 7 flops up to 62.3 ps of slew, 37.5 um away, 19.8 ps of wire, split
+    [INFO FLW-0993] 1 clock leaves split for slew after the repair
+    [INFO FLW-0971] 8 nets changed and are routed again, 6 of them on neighbours of moved cells
+
+Its route, sign-off and own checks were running when this record was
+written.

@@ -118,5 +118,91 @@ The round split the one leaf that sign-off had found::
     [INFO FLW-0993] 1 clock leaves split for slew after the repair
     [INFO FLW-0971] 8 nets changed and are routed again, 6 of them on neighbours of moved cells
 
-Its route, sign-off and own checks were running when this record was
-written.
+The first route attempt stopped at once on DRT-1231 (the SE pin of
+``u_port_out_rx/token_answer_q[55]`` had no access point), and the
+round's route stage started again with that pin's net routed again as
+well. The second attempt went 111, 88, 88, 13, 13, 0 violations
+in 38 min, for 450,529 um. The round took 45 min (20:16 to 21:04 UTC).
+
+6. Sign-off, record and release
+-------------------------------
+
+The whole ``signoff run`` on round ``eco4``'s database (``make
+signoff``, 21:04 to 21:14 UTC) gave::
+
+    PASS  clocks       16 of 16 items passed, 352 s
+    FAIL  record       18 of 23 items passed, 0 s
+    SIGNOFF FAIL klamath_mtt (not signed off): 27 passed; failed: record
+
+``record`` failed on the same five figures as before: the RTL change
+moved them. The own checks passed: insertion 265.5 / 204.6 / 174.5 ps
+and skew 62.7 / 49.4 / 44.3 ps at SS / TT / FF in both modes, scan flush
+of 19 chains in Verilator and Icarus, 9 of 9 control outputs known, and
+the macro check on the final netlist and layout. A record run of its own
+(``signoff run ... --record``, without CI=true, which the command
+refuses) then wrote 21 figures into ``runs/signoff.csv``::
+
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS klamath_mtt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and ``make release`` on the same database gave::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS klamath_mtt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` did not apply in the clone; ``signoff run --only lock`` in the
+working copy passed (3 of 3).
+
+=============================================  ==================  ==================
+Figure                                         Round ``eco3``      Round ``eco4``
+=============================================  ==================  ==================
+Setup at SS                                    +11.7 ps            +11.6 ps
+Hold at FF                                     +10.6 ps            +10.2 ps
+Hold at SS                                     --                  +28.0 ps
+Clock-pin slew at TT, worst                    60.098 ps           57.741 ps
+Port register skew, SS                         --                  27.4 ps
+Clock insertion at SS, max                     265.58 ps           265.54 ps
+Clock skew at SS                               62.72 ps            62.70 ps
+Wire length                                    450,583 um          450,529 um
+=============================================  ==================  ==================
+
+The ``mutants`` check of the round ``eco4`` run used the bench of
+80afdc3: 30 of 30 caught, and 19 of 20 in the control draw (mutant 93,
+the counter gate, as in release 1.1). ``rtl`` proved 5,694 of 5,829
+register next states and 869 of 878 macro inputs, and found 0
+differences in 64 random runs. ``equiv`` proved all 5,780 registers and
+878 macro inputs. ``gatesim`` passed 22 of 22 runs. IR drop: VSS 2.33%,
+VDD 1.59%. Power at TT on the workload: 58.14 mW.
+
+``scripts/count_cells.tcl`` on the final database: 53,163 instances
+without fill (1,119 hold buffers, 1,102 clock-tree cells), SLVT 1,193 of
+53,153 cells (2.2%). The placement has 2 of 736 bins over 60% (worst
+62.4%), both in channels between macros (``pictures/2026-12-28_28_density.png``);
+release 1.1 had none. The base global route has 15 of 1,161 bins over 75%
+of raw tracks (worst 82.3%).
+
+7. Times
+--------
+
+====================================  ==============
+Stage                                 Time
+====================================  ==============
+Synthesis to global route             15 min
+Base detailed route, fill, report     1 h 07 min
+Round ``eco``                         41 min
+Round ``eco2``                        38 min
+Round ``eco3``                        49 min
+Sign-off of round ``eco3``            12 min
+Round ``eco4``                        48 min
+Sign-off of round ``eco4``            10 min
+====================================  ==============
+
+8. What was not checked
+-----------------------
+
+No single ``make signoff`` of one commit built this database: rounds
+``eco`` to ``eco3`` ran from a4ca201 and round ``eco4`` from 80afdc3,
+after the touch of section 1. A clean build of 80afdc3 or later has not
+been run. The hand-off views of this database and their checks were not
+made when this record was written. ``make timing-final`` was not run on
+it.

@@ -10,7 +10,24 @@ answered from its fills while hits continue; a promoter grows runs into
 64 KB entries and a splitter cuts entries around invalidations. The block
 is one flat level, `klamath_mtt`, in ASAP7 at 900 MHz.
 
-![Routing layers M2 to M7 of run 25, release 1.1](runs/pictures/2026-12-27_25_layout.png)
+![Routing layers M2 to M7 of run 28](runs/pictures/2026-12-28_28_layout.png)
+
+Run 28 signs off the current RTL, frozen at commit a4ca201. `make
+signoff NUM_CORES=15` in a clean clone of a4ca201 (empty HOME, CI=true,
+its own build folder) built the block from RTL to GDS and ran the first
+three ECO rounds. Sign-off of round `eco3`'s database failed `clocks` on
+one flop clock pin (60.098 ps of slew at TT, limit 60 ps) and `record`.
+The clone was brought to commit 80afdc3 by `git pull`, which adds round
+`eco4`, and `make signoff` in the same folder then ran round `eco4`,
+the whole `signoff run` in both modes and the own checks. Every check
+passed but `record`, whose figures had moved with the RTL, and `make
+clock-check`, `make scan-flush`, `make xreset` and the final-netlist
+macro check passed. A record run on that database (`signoff run
+--record`, SIGNOFF PASS, 27 passed) wrote the new figures into
+`runs/signoff.csv`, and `make release` then gave **SIGNOFF PASS**, 28
+passed, record 23 of 23 (`runs/2026-12-28_28_clean_build.rst`). Run 28
+is not a release yet: its hand-off views and their checks are not part
+of this commit.
 
 The RTL changed after release 1.1, at commits 6f1f09b and a4ca201. A
 miss held on the miss pins by a low `miss_ready` is now poisoned by an
@@ -19,9 +36,7 @@ slot for every answered lookup of its own that waits for one, not only
 for the one on offer (interface 4.3 and 5.3). Release 1.1's database was
 built from the RTL of c507873, which walks such a miss a second time and
 can accept a new lookup ahead of a second answered lookup. Values are
-correct in both. The current RTL is not yet laid out and signed off: run
-28, `make signoff NUM_CORES=15` in a clean clone of a4ca201, is in
-progress (section "Current RTL").
+correct in both.
 
 Release 1.1 is run 25 and is signed off. `make signoff NUM_CORES=15` in
 a clean clone of the flow of commit 0ee7ce9 (empty HOME, CI=true, its
@@ -85,57 +100,62 @@ same outline (run 28's floorplan log), inside the floorplan check's
 
 ## Targets and results
 
-The table holds the requirements' targets against release 1.1 (run 25
-of `runs/`: `make signoff` from a clean checkout of commit 0ee7ce9, the
-whole `signoff run` in both modes and the own checks, then in the same
-folder the release run, and `make handoff` with the hand-off checks of
-commit 0ec1042 on its final database). Release 1.0 (run 18, `make
-signoff` from a clean checkout of commit fe66f82) is in the next column.
+The table holds the requirements' targets against run 28 of `runs/`
+(`make signoff` from a clean checkout of commit a4ca201 through round
+`eco3`, then round `eco4` and the whole `signoff run` of commit 80afdc3
+and the own checks in the same folder, and the release run) and against
+release 1.1 (run 25, `make signoff` from a clean checkout of commit
+0ee7ce9, with the release run and `make handoff` with the hand-off
+checks of commit 0ec1042 on its final database). Release 1.0 (run 18) is
+in `runs/2026-12-26_18_release.rst`.
 
-| Target | Limit | Run 25, release 1.1 | Run 18, release 1.0 | Source |
+| Target | Limit | Run 28, RTL of a4ca201 | Run 25, release 1.1 | Source |
 |---|---|---|---|---|
-| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | same | signoff bench |
-| Sustained lookups, both ports, 5% maintenance (misses and invalidations spread at random among the lookups, each walk answered within 60 cycles) | at least 1.3 per cycle | 1.394 per cycle (5.17% maintenance) | same | bench run `test=workload` |
-| Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | same | bench run `test=dr03` |
-| Bench on the synthesized and final netlists | pass | 18 of 18 runs | 18 of 18 | signoff gatesim |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | same | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control, one survivor (below) | same | signoff mutants |
-| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 9 runs on the RTL of c507873 | same | `make clock-gates` |
-| Equivalence, RTL to netlist | proved | pass (5,731 of 5,815 register next states and 868 of 878 macro inputs proved, the rest by 64 random runs) | pass (5,242 of 5,815 and 862 of 878 proved) | signoff rtl |
-| Equivalence, synthesized to final netlist | proved | pass (5,770 of 5,770 registers, 878 of 878 macro inputs) | pass | signoff equiv |
-| Instances | about 48,000 | 47,907 placed; 51,166 routed without fill | 47,893 placed; 51,602 routed without fill | `scripts/count_cells.tcl` |
-| Outline | 1.6:1 at 52% | 51.9% on the floorplan | same | `scripts/check_floorplan.tcl` |
-| Placement density | under 60% per 5 um bin | 0 of 736 bins over, worst 58.9% | **4 of 736 bins** over, worst 63.4% | `scripts/placement_picture.py` |
-| Setup at SS, 1,111 ps | met | +17.4 ps | +8.3 ps | signoff slack |
-| Hold at FF and SS | met | +9.9 ps at FF, +23.4 ps at SS | +10.6 ps at FF, +31.2 ps at SS | signoff slack |
-| Shift mode, 10 ns | met | met (setup +5,133 ps at SS) | met (setup +5,120 ps at SS) | signoff slack |
-| Clock insertion, every flop and macro pin | at most 350 ps | 273.6 ps SS, 211.6 ps TT, 178.9 ps FF | 294.1 ps SS, 227.6 ps TT, 193.4 ps FF | `make clock-check` |
-| Clock skew | within 80 ps | 68.5 ps SS, 53.3 ps TT, 45.2 ps FF | 78.1 ps SS, 61.8 ps TT, 54.2 ps FF | `make clock-check` |
-| Clock-pin slew at TT | at most 60 ps | 57.4 ps | 51.3 ps | signoff clocks |
-| Port register skew | 5% of the period | 28.9 ps SS | 24.6 ps SS | signoff clocks |
-| Data slew | Liberty's 320 ps | 306.9 ps at most (FF) | 291.6 ps at most | signoff electrical |
+| Uncontended lookup latency | at most 6 cycles | 5 cycles, every run | 5 cycles, every run | signoff bench |
+| Sustained lookups, both ports, 5% maintenance (misses and invalidations spread at random among the lookups, each walk answered within 60 cycles) | at least 1.3 per cycle | 1.386 per cycle (5.50% maintenance) | 1.394 per cycle (5.17% maintenance) | bench run `test=workload` |
+| Hits under one port's misses (DR-03) | hits continue | tx 0.775, rx 0.695 lookups per cycle | tx 0.775, rx 0.695 lookups per cycle | bench run `test=dr03` |
+| Bench on the synthesized and final netlists | pass | 22 of 22 runs | 18 of 18 runs | signoff gatesim |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30; 19 of 20 control, one survivor (below) | 30 of 30; 19 of 20 control, one survivor (below) | signoff mutants |
+| Clock gating, idle | every gated clock stopped | 0 edges at 73 gates over 256 idle cycles, 11 runs | 0 edges at 73 gates over 256 idle cycles, 9 runs on the RTL of c507873 | `make clock-gates` |
+| Equivalence, RTL to netlist | proved | pass (5,694 of 5,829 register next states and 869 of 878 macro inputs proved, the rest by 64 random runs) | pass (5,731 of 5,815 register next states and 868 of 878 macro inputs proved, the rest by 64 random runs) | signoff rtl |
+| Equivalence, synthesized to final netlist | proved | pass (5,780 of 5,780 registers, 878 of 878 macro inputs) | pass (5,770 of 5,770 registers, 878 of 878 macro inputs) | signoff equiv |
+| Instances | about 48,000 | 49,844 placed; 53,163 routed without fill | 47,907 placed; 51,166 routed without fill | `scripts/count_cells.tcl` |
+| Outline | 1.6:1 at 52% | 52.5% on the floorplan, same outline | 51.9% on the floorplan | `scripts/check_floorplan.tcl` |
+| Placement density | under 60% per 5 um bin | **2 of 736 bins** over, worst 62.4% | 0 of 736 bins over, worst 58.9% | `scripts/placement_picture.py` |
+| Setup at SS, 1,111 ps | met | +11.6 ps | +17.4 ps | signoff slack |
+| Hold at FF and SS | met | +10.2 ps at FF, +28.0 ps at SS | +9.9 ps at FF, +23.4 ps at SS | signoff slack |
+| Shift mode, 10 ns | met | met (setup +5,097 ps at SS) | met (setup +5,133 ps at SS) | signoff slack |
+| Clock insertion, every flop and macro pin | at most 350 ps | 265.5 ps SS, 204.6 ps TT, 174.5 ps FF | 273.6 ps SS, 211.6 ps TT, 178.9 ps FF | `make clock-check` |
+| Clock skew | within 80 ps | 62.7 ps SS, 49.4 ps TT, 44.3 ps FF | 68.5 ps SS, 53.3 ps TT, 45.2 ps FF | `make clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 57.7 ps | 57.4 ps | signoff clocks |
+| Port register skew | 5% of the period | 27.4 ps SS | 28.9 ps SS | signoff clocks |
+| Data slew | Liberty's 320 ps | 297.9 ps at most (FF) | 306.9 ps at most (FF) | signoff electrical |
 | Port buffers | every port buffered | pass | pass | signoff electrical |
-| Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | same | `make scan-flush`, `scripts/check_scan.tcl` |
-| Control outputs after reset | known | 9 of 9 known, four-state Icarus | same | `make xreset` |
-| SLVT share | at most 25% | 2.3% (1,174 of 51,156) | 2.2% (1,148 of 51,592) | `scripts/count_cells.tcl` |
-| No 256x256 macro | none | none in the synthesized and final netlists or the final layout; eight 256x64 and two 256x128 in each | none in the synthesized netlist or the final layout | `scripts/check_macro_views.tcl`, `make handoff-check` |
+| Scan | chains of at most 500, flushed | 19 chains flushed in Verilator and Icarus | 19 chains flushed in Verilator and Icarus | `make scan-flush`, `scripts/check_scan.tcl` |
+| Control outputs after reset | known | 9 of 9 known, four-state Icarus | 9 of 9 known, four-state Icarus | `make xreset` |
+| SLVT share | at most 25% | 2.2% (1,193 of 53,153) | 2.3% (1,174 of 51,156) | `scripts/count_cells.tcl` |
+| No 256x256 macro | none | none in the synthesized and final netlists or the final layout; eight 256x64 and two 256x128 in each | none in the synthesized and final netlists or the final layout; eight 256x64 and two 256x128 in each | `scripts/check_macro_views.tcl`, `make handoff-check` |
 | Signals on M1 to M7, power on M8 and M9 | met | met | met | signoff routing |
-| Routing | no violation | 0 router violations, no open or short | same | signoff routing, the router |
-| DRC | no class beyond a stock block's | 0 markers judged | same | signoff drc |
+| Routing | no violation | 0 router violations, no open or short | 0 router violations, no open or short | signoff routing, the router |
+| DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged | signoff drc |
 | LVS | clean | pass | pass | signoff lvs |
-| Static IR drop | 3% per rail | VSS 2.09%, VDD 1.64% | VSS 2.21%, VDD 1.53% | signoff ir |
-| Power at TT, workload activity | (figure) | 57.95 mW, of which macros 48.97 mW | 58.0 mW, of which macros 49.0 mW | signoff power |
-| Timing models against the block | within 5 ps | SS, TT and FF: 46 of 46 arcs within 5 ps at each of two loads (1.4, 1.2 and 1.1 ps at most) | SS: **8 of 46 arcs over** at each of two loads, up to 24.0 ps (4 outputs); TT and FF not checked | `make handoff-model-check` |
+| Static IR drop | 3% per rail | VSS 2.33%, VDD 1.59% | VSS 2.09%, VDD 1.64% | signoff ir |
+| Power at TT, workload activity | (figure) | 58.14 mW | 57.95 mW, of which macros 48.97 mW | signoff power |
+| Timing models against the block | within 5 ps | not made yet | SS, TT and FF: 46 of 46 arcs within 5 ps at each of two loads (1.4, 1.2 and 1.1 ps at most) | `make handoff-model-check` |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
 macro powers of the requirements and 14 assumed bump points on M9
-(`signoff/klamath_mtt.toml`), so they are estimates too. Run 25's round
-`eco3` read setup +16.3 ps and hold +12.0 ps before its route; sign-off
-then read +17.4 ps and +9.9 ps. The sign-off `rtl` check proves as much
-as it can in its time: 5,731 of 5,815 register next states on run 25,
-which had the machine to itself, and 5,242 on runs 18 and 24, which
-shared it with a detailed route. It passes through its random runs.
+(`signoff/klamath_mtt.toml`), so they are estimates too. Run 28's round
+`eco3` read setup +16.7 ps and hold +12.0 ps before its route; sign-off
+of round `eco4`'s database then read +11.6 ps and +10.2 ps (run 25:
++16.3 and +12.0 ps, then +17.4 and +9.9 ps). The placement of run 28 has
+2 of 736 bins over the 60% of DR-07 (worst 62.4%), in the channels
+between macros, where release 1.1 had none. The sign-off `rtl` check
+proves as much as it can in its time: 5,694 of 5,829 register next
+states on run 28 and 5,731 of 5,815 on run 25. It passes through its
+random runs.
 
 ## What is closed and what is open
 
@@ -164,19 +184,23 @@ Closed at this commit:
   routed and extracted clock tree, with estimated wires on the nets that
   it reconnects; round `eco4` (from commit 80afdc3) splits a clock leaf
   whose flops still see more than 60 ps of slew at SS. Release 1.1 was
-  built with the first three rounds. Each round legalizes with padding and routes the changed
-  nets and the nets beside moved cells. The route is a stage of its own
+  built with the first three rounds. Each round legalizes with padding
+  and routes the changed nets and the nets beside moved cells. The route is a stage of its own
   that starts again after DRT-1231 with the failing pin's net routed
   again, gives guides to nets that the incremental global route left
   without one, and fails on any net without a wire. No round of runs 23
-  to 25 stopped on DRT-1231.
+  to 25 stopped on DRT-1231; run 28's round `eco4` stopped once and
+  routed clean on its second attempt.
+- Run 28 (RTL of a4ca201): SIGNOFF PASS in the release run, 28 passed,
+  after round `eco4`; every own check passes (section "Targets and
+  results" and `runs/2026-12-28_28_clean_build.rst`).
 - Release 1.1 (run 25): `make signoff` from a clean checkout of commit
   0ee7ce9, SIGNOFF PASS in both modes and every own check; the release
   run, `make handoff` and the hand-off checks on its database (section
   "Release 1.1"). The build repeated runs 20, 23 and 24 stage for stage:
   the same placement, router counts, ECO edits and final netlist.
-- DR-07: 0 of 736 placement bins over 60% on release 1.1's placement
-  (worst 58.9%), routed and signed off.
+- DR-07 on release 1.1: 0 of 736 placement bins over 60% (worst 58.9%),
+  routed and signed off.
 - Flow timing against sign-off: `make timing-final` reads the SPEF before
   and after the constraints, one session a corner, in sign-off's order.
   On run 24's final database (run 25's is the same) it read setup
@@ -202,19 +226,24 @@ Closed at this commit:
   same route after its restart (flow through placement 1,055 s). A
   clean clone of commit 68ce3bb passed in 978 s alone on the machine
   (cases 3 s, sign-off function 230 s, flow through placement 789 s,
-  flow checks 185 s, early sign-off 105 s, clock gates 206 s).
+  flow checks 185 s, early sign-off 105 s, clock gates 206 s). A clean
+  clone of commit 08c8705 passed in 844 s beside run 28's detailed route
+  (flow through placement 663 s).
 
 Open:
-- The current RTL is not signed off yet. Run 28 (`make signoff` from a
-  clean clone of a4ca201) built it through round `eco3` with 0 router
-  violations. Sign-off on that database failed two checks. `clocks`
-  failed on one flop's clock pin, at 60.098 ps of slew at TT against
-  60 ps. `record` failed because five figures moved with the RTL change
-  (synthesized cells, cell area, wire length, excepted endpoints and the
-  workload's maintenance share). Round `eco4` (commit 80afdc3) was added
-  for the slew and is running in run 28's folder; the figures are to be
-  recorded again once the database passes. Release 1.1 carries the RTL of
-  c507873 with the two lookup-path faults above.
+- Run 28 is signed off but not released: its hand-off views (GDS, LEF,
+  Liberty per corner, netlist, SPEF, SDC, pin order) and their checks
+  are not part of this commit, and `doc/integration.rst` still names
+  release 1.1. Release 1.1 carries the RTL of c507873 with the two
+  lookup-path faults above.
+- Run 28 was not one uninterrupted `make signoff` of one commit: rounds
+  `eco` to `eco3` came from a4ca201, round `eco4` and sign-off from
+  80afdc3 in the same folder, after its earlier round results were given
+  the current time so that make would not run them again (the change
+  only adds round `eco4`). A clean build of 80afdc3 or later has not
+  been run.
+- DR-07 on run 28: 2 of 736 placement bins over 60% (worst 62.4%), in
+  the channels between macros.
 - DR-19 (`doc/design_review.rst` section 4): when both engines take an
   invalidation whose range crosses a region boundary in one cycle, bank
   1's poison comes a cycle later and poisons the presented miss that is
@@ -286,8 +315,7 @@ its answered-entry count and `req_ready` missed setup because
 both (equivalent by yosys `equiv_simple`), and run 28's clock tree stage
 then read setup +11.56 ps and hold +9.99 ps, and its global route +10.4
 ps and +10.0 ps after repair (`runs/2026-12-28_27_rtl_answer_count_timing.rst`).
-Run 28's figures at the end of this commit's session are in
-`runs/runs.csv`.
+Run 28's sign-off figures are in section "Targets and results".
 
 ## Release 1.1
 

@@ -181,7 +181,16 @@ without fill (1,119 hold buffers, 1,102 clock-tree cells), SLVT 1,193 of
 release 1.1 had none. The base global route has 15 of 1,161 bins over 75%
 of raw tracks (worst 82.3%).
 
-7. Times
+7. Release and hand-off
+-----------------------
+
+``make handoff`` of commit 80afdc3 in run 28's folder wrote the views of
+release 1.2 in 5 min. ``make handoff-check`` passed (664 signal pins in
+the abstract and the netlist), and ``make handoff-model-check`` passed:
+the SS, TT and FF models are within 1.5, 1.2 and 1.1 ps of the block on
+all 46 arcs of 23 ports at both loads (``2026-12-28_28_handoff.txt``).
+
+8. Times
 --------
 
 ====================================  ==============
@@ -197,12 +206,10 @@ Round ``eco4``                        48 min
 Sign-off of round ``eco4``            10 min
 ====================================  ==============
 
-8. What was not checked
+9. What was not checked
 -----------------------
 
 No single ``make signoff`` of one commit built this database: rounds
 ``eco`` to ``eco3`` ran from a4ca201 and round ``eco4`` from 80afdc3,
 after the touch of section 1. A clean build of 80afdc3 or later has not
-been run. The hand-off views of this database and their checks were not
-made when this record was written. ``make timing-final`` was not run on
-it.
+been run. ``make timing-final`` was not run on this database.

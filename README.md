@@ -26,8 +26,8 @@ macro check passed. A record run on that database (`signoff run
 --record`, SIGNOFF PASS, 27 passed) wrote the new figures into
 `runs/signoff.csv`, and `make release` then gave **SIGNOFF PASS**, 28
 passed, record 23 of 23 (`runs/2026-12-28_28_clean_build.rst`). Run 28
-is not a release yet: its hand-off views and their checks are not part
-of this commit.
+is release 1.2: `make handoff` wrote its views, and `make handoff-check`
+and `make handoff-model-check` passed on them (section "Release 1.2").
 
 The RTL changed after release 1.1, at commits 6f1f09b and a4ca201. A
 miss held on the miss pins by a low `miss_ready` is now poisoned by an
@@ -142,7 +142,7 @@ in `runs/2026-12-26_18_release.rst`.
 | LVS | clean | pass | pass | signoff lvs |
 | Static IR drop | 3% per rail | VSS 2.33%, VDD 1.59% | VSS 2.09%, VDD 1.64% | signoff ir |
 | Power at TT, workload activity | (figure) | 58.14 mW | 57.95 mW, of which macros 48.97 mW | signoff power |
-| Timing models against the block | within 5 ps | not made yet | SS, TT and FF: 46 of 46 arcs within 5 ps at each of two loads (1.4, 1.2 and 1.1 ps at most) | `make handoff-model-check` |
+| Timing models against the block | within 5 ps | SS, TT and FF: 46 of 46 arcs within 5 ps at each of two loads (1.5, 1.2 and 1.1 ps at most) | SS, TT and FF: 46 of 46 arcs within 5 ps at each of two loads (1.4, 1.2 and 1.1 ps at most) | `make handoff-model-check` |
 
 Figures over their limit are in bold. Timing through the SRAMs rests on
 their typical-only views and is an estimate. Power and IR drop use the
@@ -191,9 +191,10 @@ Closed at this commit:
   without one, and fails on any net without a wire. No round of runs 23
   to 25 stopped on DRT-1231; run 28's round `eco4` stopped once and
   routed clean on its second attempt.
-- Run 28 (RTL of a4ca201): SIGNOFF PASS in the release run, 28 passed,
-  after round `eco4`; every own check passes (section "Targets and
-  results" and `runs/2026-12-28_28_clean_build.rst`).
+- Release 1.2, run 28 (RTL of a4ca201): SIGNOFF PASS in the release
+  run, 28 passed, after round `eco4`; every own check passes; the
+  hand-off views and their checks (sections "Targets and results" and
+  "Release 1.2", `runs/2026-12-28_28_clean_build.rst`).
 - Release 1.1 (run 25): `make signoff` from a clean checkout of commit
   0ee7ce9, SIGNOFF PASS in both modes and every own check; the release
   run, `make handoff` and the hand-off checks on its database (section
@@ -231,11 +232,8 @@ Closed at this commit:
   (flow through placement 663 s).
 
 Open:
-- Run 28 is signed off but not released: its hand-off views (GDS, LEF,
-  Liberty per corner, netlist, SPEF, SDC, pin order) and their checks
-  are not part of this commit, and `doc/integration.rst` still names
-  release 1.1. Release 1.1 carries the RTL of c507873 with the two
-  lookup-path faults above.
+- Release 1.1 carries the RTL of c507873 with the two lookup-path
+  faults above; a top that still uses it gets them.
 - Run 28 was not one uninterrupted `make signoff` of one commit: rounds
   `eco` to `eco3` came from a4ca201, round `eco4` and sign-off from
   80afdc3 in the same folder, after its earlier round results were given
@@ -316,6 +314,27 @@ both (equivalent by yosys `equiv_simple`), and run 28's clock tree stage
 then read setup +11.56 ps and hold +9.99 ps, and its global route +10.4
 ps and +10.0 ps after repair (`runs/2026-12-28_27_rtl_answer_count_timing.rst`).
 Run 28's sign-off figures are in section "Targets and results".
+
+## Release 1.2
+
+Release 1.2 hands the block to the NIC top from run 28's final database
+(round `eco4`). In run 28's folder, `make release` gave
+(`runs/2026-12-28_28_signoff.txt`):
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS klamath_mtt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+`lock` did not apply in the clone; `signoff run --only lock` in the
+working copy passed. The record run before it wrote the 21 figures of
+`runs/signoff.csv`. `make handoff` of commit 80afdc3 wrote the block's
+GDS, LEF abstract, netlist, SPEF, the SDC of both modes, a Liberty
+timing model per corner (one session each) and the pin order. `make
+handoff-check` passed on them (664 signal pins), and `make
+handoff-model-check` passed: each corner's model is within 1.5 ps (SS),
+1.2 ps (TT) and 1.1 ps (FF) of the block on all 46 arcs of 23 ports at
+both loads (`runs/2026-12-28_28_handoff.txt`). `doc/integration.rst`
+gives the views, corners, insertion delays, port budgets, pins and the
+supply feed that the top must provide.
 
 ## Release 1.1
 

@@ -73,8 +73,8 @@ Release 1.1 carries five flow changes over release 1.0:
 - estimated wires for the nets that the repair reconnects (commit
   3ab54fa).
 
-The commits after 0ee7ce9 change no script that makes the database.
-They add the final-netlist macro check to the own checks, read the SPEF
+The commits between 0ee7ce9 and 6f1f09b change no script that makes
+the database. They add the final-netlist macro check to the own checks, read the SPEF
 in sign-off's order in `make timing-final`, check each corner's timing
 model in a session of its own, and record runs 24 to 26.
 

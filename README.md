@@ -229,7 +229,10 @@ Closed at this commit:
   (cases 3 s, sign-off function 230 s, flow through placement 789 s,
   flow checks 185 s, early sign-off 105 s, clock gates 206 s). A clean
   clone of commit 08c8705 passed in 844 s beside run 28's detailed route
-  (flow through placement 663 s).
+  (flow through placement 663 s), and one of commit 690f82d in 586 s
+  partly beside run 28's hand-off (cases 2 s, sign-off function 138 s,
+  flow through placement 477 s, flow checks 106 s, early sign-off 52 s,
+  clock gates 185 s).
 
 Open:
 - Release 1.1 carries the RTL of c507873 with the two lookup-path

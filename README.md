@@ -256,37 +256,36 @@ Open:
   port changes, only power. `make clock-gates` catches it in every run,
   but the sign-off bench may not bind a probe inside the design, so
   sign-off's mutants check counts it (it passes its bar, 19 of 20).
-- Sign-off's `rtl` proves 5,731 of 5,815 register next states and 868 of
-  878 macro inputs on release 1.1 (run 25; 5,242 and 862 on runs 18 and
-  24, which shared the machine); the rest are compared by 64 random runs
-  of 20,000 cycles, not by proof.
+- Sign-off's `rtl` proves 5,694 of 5,829 register next states and 869 of
+  878 macro inputs on release 1.2 (run 28; 5,731 of 5,815 and 868 on
+  release 1.1); the rest are compared by 64 random runs of 20,000
+  cycles, not by proof.
 - Shift-mode timing in the flow leaves out registers behind clock gates,
   because OpenSTA passes no edge through an ICG whose SE is held at 1;
   the sign-off tool times them, and the own clock check holds SE at the
   scan flops instead.
 - The clock stage itself balances on a Steiner estimate of its wires;
   the routed skew is met only after the two clock rounds of the ECO
-  stage. On release 1.1 setup at SS has 17.4 ps of margin, hold at FF
-  9.9 ps and skew at SS 11.5 ps.
+  stage. On release 1.2 setup at SS has 11.6 ps of margin, hold at FF
+  10.2 ps and skew at SS 17.3 ps.
 - The repair round's estimate is a Steiner tree on the platform's layer
   RC, not the routed wire; its 12 ps hold margin covers the difference
-  (runs 24 and 25: 2.1 ps of it used).
+  (run 28: repair +12.0 ps, sign-off +10.2 ps after round `eco4`; runs 24
+  and 25: 2.1 ps of it used).
 - The ECO's repair session (`flow/eco.tcl`) reads the constraints
   before the SPEF, so its port delays count from reference pins picked on
   unannotated delays. Run 26 ran the session on round `eco3`'s inputs in
   both orders: in sign-off's order every input-port path reads 2.43 ps
   less hold slack at FF, and the repair inserts 295 hold buffers instead
   of 278 (`runs/2026-12-27_26_eco_constraint_order.rst`). The round's
-  12 ps hold margin covers the difference (sign-off: +9.9 ps at FF). The
-  change is written in that record but not in the flow, so that `make
-  signoff` of this commit rebuilds release 1.1's database. It goes in
-  with the next clean build.
-- A clean build takes about 7 h 50 min of stage time here to the end of
-  `make signoff` on 15 threads (run 25: synthesis to global route 30
-  min, base detailed route with fill and report 2 h 29 min, each ECO
-  round 1 h 28 min to 1 h 34 min with its slack run and reports,
-  sign-off and own checks 17 min), longer than the machine stays up, so
-  a build is resumed in its folder (run 25 twice).
+  12 ps hold margin covers the difference (sign-off of release 1.2:
+  +10.2 ps at FF). The change is written in that record but not in the
+  flow, and release 1.2 was built without it.
+- A clean build takes about 5 h of stage time here to the end of `make
+  signoff` on 15 threads (run 28: synthesis to global route 15 min, base
+  detailed route with fill and report 1 h 07 min, ECO rounds 38 to 49 min
+  each, sign-off 10 to 12 min; run 25, which shared the machine for
+  part of its route, took 7 h 52 min).
 
 ## Current RTL
 

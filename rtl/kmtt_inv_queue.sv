@@ -40,6 +40,7 @@ module kmtt_inv_queue
 
   // Poison to the miss queue
   output logic                poison_valid,
+  output logic                poison_deferred,
   output logic [7:0]          poison_dom,
   output logic                poison_all,
   output logic [31:0]         poison_region,
@@ -277,11 +278,13 @@ module kmtt_inv_queue
   // Poison at the take
   // When both banks take in one cycle, bank 1's range is poisoned a cycle
   // later. Its engine holds the set until the write, so no fill of that bank
-  // can be taken in between.
+  // can be taken in between. The late cycle is flagged so that a miss taken
+  // in it, after the start, is not poisoned.
   logic poison_b1;
 
-  assign poison_b1     = ~take[0];
-  assign poison_valid  = take[0] | take[1] | defer_q;
+  assign poison_b1       = ~take[0];
+  assign poison_valid    = take[0] | take[1] | defer_q;
+  assign poison_deferred = defer_q;
   assign poison_dom    = op_dom_q;
   assign poison_all    = op_all_q;
   assign poison_region = poison_b1 ? op_region_q[1] : op_region_q[0];

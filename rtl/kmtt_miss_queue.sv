@@ -45,6 +45,7 @@ module kmtt_miss_queue
 
   // Invalidation poison
   input  logic                poison_valid,
+  input  logic                poison_deferred,
   input  logic [7:0]          poison_dom,
   input  logic                poison_all,
   input  logic [31:0]         poison_region,
@@ -257,8 +258,10 @@ module kmtt_miss_queue
     assign in_bank     = (page[4] == poison_region[0]);
     assign covered     = (lookup_q[i].dom == poison_dom) & (poison_all ? in_bank : in_region);
     // A miss still presented on the pins is not sent: the walker reads the
-    // page table after it takes the miss. One taken in this cycle is sent.
-    assign poison_here = poison_valid & is_leader & ((state_q[i] == WALK) | sent_here) & covered;
+    // page table after it takes the miss. One taken in the start cycle is
+    // sent. In the deferred cycle of bank 1, the misses taken by the start
+    // are all in WALK, and one taken in that cycle was taken after it.
+    assign poison_here = poison_valid & is_leader & ((state_q[i] == WALK) | (sent_here & ~poison_deferred)) & covered;
 
     // Events on this entry
     assign b0_here      = b0_alloc_valid & b0_slot[i];

@@ -96,7 +96,8 @@ its miss, and that counts each port's answered entries for ``req_ready``
 throwaway copy that checked slot conservation, the answered-entry count,
 the single presented leader and the queue bounds at every edge of the
 eleven bench runs. No deadlock, lost slot or lost answer was found. The
-following table lists its findings.
+following table lists its findings and two later ones on the poison at an
+invalidation's start (DR-19, DR-21). Each costs one walk and no value.
 
 =====  ========  ===========================================================  ===========================================================  ======================================================  ============
 Id     Severity  Failing case                                                 Fix                                                          Shown by                                                State
@@ -105,14 +106,16 @@ DR-18  low       Five responses wait with ``rsp_ready`` low and one slot is   In
                  offered; a fault fill answers a lookup, and a new lookup     already offers when a lookup is answered can go to a new     new lookup, k = 1 to 4)
                  takes the offered slot in the next cycle                     lookup; counting this cycle's answers would put a
                                                                               population count on the ``req_ready`` path
-DR-19  low       A range crossing a region boundary is taken by both          In the deferred cycle, poison WALK leaders only              the review's own bench; the bench cannot see the        open
-                 engines in one cycle; bank 1's poison comes a cycle later                                                                 start cycle at the pins
-                 and poisons the presented miss taken in that cycle, so its
-                 page is walked twice
+DR-19  low       A range crossing a region boundary, or ``inv_all``, is       In the deferred cycle, poison WALK leaders only              run ``test=miss_send``: misses of both banks taken 1    fixed
+                 taken by both engines in one cycle; bank 1's poison comes a  (``poison_deferred``, commit d24dff0)                        to 5 edges after acceptance, three kinds, both ports;
+                 cycle later and poisons the presented miss taken in that                                                                  the RTL of a4ca201 fails it with 12 errors
+                 cycle, so its page is walked twice while a bank 0 miss
+                 taken at the same edge is walked once
 DR-20  low       Plan 3.5 said misses are sent in index order, and 3.6 that   Plan 3.5 and 3.6 state the round robin and that only the     reading of ``kmtt_miss_queue``                          fixed
                  a poisoned leader sends its group back to SEND               leader returns to SEND
+DR-21  low       A range crossing a region boundary while bank 1's engine     None in the RTL. Interface 5.3 defines the start for each    reading of ``kmtt_inv_queue``; no bench run             stated
+                 installs a fill: bank 0 starts at A + 2 and bank 1 some      bank and gives its edge with both engines idle; one start
+                 cycles later, so a miss taken between the two starts is      for both banks would need each leader to record the edge of
+                 walked once in bank 0 and twice in bank 1                    its miss
 =====  ========  ===========================================================  ===========================================================  ======================================================  ============
 
-DR-19 is not in the RTL of a4ca201, which run 28 lays out. It costs one
-walk for a miss taken in the one cycle after a crossing range starts in
-both banks, and breaks no rule that the ports show.

@@ -405,17 +405,24 @@ uses the bank, and for up to about 2,050 when lookups do, since each of its
 5.3 Walks in flight
 ~~~~~~~~~~~~~~~~~~~
 
-When an invalidation starts, every walk of a page that it covers, whose
-miss has been sent and whose fill has not yet started to install, is
-poisoned. For a range that crosses a region boundary, a miss of a page of
-the range in bank 1 that is taken in the cycle after the invalidation
-starts is poisoned too. A poisoned walk's fill, translation or fault, is
-not installed and not given to its lookups. The block sends the miss again with the same
-tag, and the lookups wait for the new fill. A fill that started to install
-before the invalidation started is installed and then cut, and its answers
-leave before ``inv_done``. The walker must read the page table after it
-takes the miss, and software changes the page table before it sends the
-invalidation.
+An invalidation starts in a bank when that bank's maintenance engine
+takes it. When it starts, every walk of a page of that bank that it
+covers, whose miss has been sent and whose fill has not yet started to
+install, is poisoned. A poisoned walk's fill, translation or fault, is
+not installed and not given to its lookups. The block sends the miss
+again with the same tag, and the lookups wait for the new fill. A fill
+that started to install before the invalidation started is installed and
+then cut, and its answers leave before ``inv_done``. The walker must read
+the page table after it takes the miss, and software changes the page
+table before it sends the invalidation.
+
+With the invalidation queue empty, both engines idle and no lookup
+arriving at either bank, an invalidation accepted at edge A starts in
+both banks at edge A + 2. A miss of a page that it covers is then
+poisoned when it is taken at A + 2 or earlier, and walked once when it is
+taken at A + 3 or later, in either bank. An engine that is busy, or that waits for lookups to its bank,
+starts later, so the two banks of one invalidation can start at
+different edges.
 
 6. Parity
 ---------

@@ -237,12 +237,14 @@ iop_valid, iop_*       inv queue    dom, all, region (page[35:4]), lo, hi (page 
 iop_take               bank         The engine starts the operation; poison is applied now
 iop_done               bank         W+3 of the operation's last write
 poison_*               inv queue    dom, all, region, lo, hi to the miss queue at iop_take
+poison_deferred        inv queue    Bank 1's poison, one cycle after both engines took
 =====================  ===========  =======================================================
 
 The miss queue takes one poison a cycle. When both engines take in the
-same cycle, bank 1's poison is applied in the next cycle. The presented
-leader whose miss is taken in that next cycle is then poisoned as well,
-one cycle after bank 1's operation started.
+same cycle, bank 1's poison is applied in the next cycle with
+``poison_deferred`` set, and then reaches the leaders in WALK only. These
+include every miss taken by the start, and a miss taken in the deferred
+cycle was taken after it.
 
 When every operation of the invalidation is done, the queue snapshots the
 miss-queue entries in ANSWERED or DELIVERING and waits until each of them

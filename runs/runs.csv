@@ -27,3 +27,4 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,placed_insta
 26,2026-12-27,0ec1042 with a change to flow/eco.tcl,round eco3 repair session only on run 24's inputs with the SPEF read before and after the SDC (not routed): 295 hold buffers against 278; port-path hold at FF 2.43 ps lower than in the old order,16.3,,12.0,,,26846,,2026-12-27_26_eco_constraint_order.rst
 27,2026-12-28,6f1f09b,make signoff from a clean checkout of the lookup-path RTL; stopped by hand in the first detailed-route iteration: the answered-entry count and req_ready missed setup at the clock tree and global route (miss_ready and req_valid reached them); fixed in a4ca201,-12.5,,10.1,0 (global route),,26846,,2026-12-28_27_rtl_answer_count_timing.rst
 28,2026-12-28,a4ca201 then 80afdc3,make signoff from a clean checkout of the lookup-path RTL through round eco3 (sign-off failed clocks by 0.098 ps on one pin and record); round eco4 and sign-off from 80afdc3 in the same folder: record failed on figures moved by the RTL; record run written; release run SIGNOFF PASS; own checks pass; hand-off views and checks pass: release 1.2,11.6,0.0,10.2,0 (global route),0 router / 0 deck markers,26846,49844,2026-12-28_28_clean_build.rst
+29,2026-12-28,d24dff0 (bench and documents of 1339bf0 at sign-off),make signoff from a clean checkout of the deferred-poison RTL through round eco4 (eco4 made no edit); sign-off failed only record on figures moved by the RTL; record run written; release run SIGNOFF PASS; own checks pass; release 1.3,4.7,0.0,10.1,0 (global route),0 router / 0 deck markers,26846,48850,2026-12-28_29_clean_build.rst

@@ -7,16 +7,16 @@ klamath_mtt,bench_uncontended_latency_cycles,5
 klamath_mtt,bench_workload_end_ns,29545.8
 klamath_mtt,bench_workload_maintenance_percent,5.5
 klamath_mtt,bench_workload_start_ns,7305.8
-klamath_mtt,cell_area_um2,6403.36
+klamath_mtt,cell_area_um2,6323.26
 klamath_mtt,core_area_um2,26845.9
 klamath_mtt,die_area_um2,28319.3
 klamath_mtt,excepted_endpoints,3406
 klamath_mtt,exceptions,10
-klamath_mtt,hold_slack_ns,0.010181
+klamath_mtt,hold_slack_ns,0.010121
 klamath_mtt,max_delays_ns,11.111
 klamath_mtt,period_ns,1.111
-klamath_mtt,power_mw,58.1406
-klamath_mtt,setup_slack_ns,0.011554
-klamath_mtt,synth_cells,46425
+klamath_mtt,power_mw,58.2906
+klamath_mtt,setup_slack_ns,0.004748
+klamath_mtt,synth_cells,45272
 klamath_mtt,timed_endpoints,25364
-klamath_mtt,wire_length_um,450529
+klamath_mtt,wire_length_um,441130

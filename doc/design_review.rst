@@ -33,8 +33,9 @@ DR-05  high      A range crossing a 64 KB boundary, or two runs {4} and       On
                  {5-8} overlapping pages 4-5, is cut only in part
 DR-06  high      A lone reset leaves the ring handshake toggles out of        Each side's toggles are reset by its own and the other       runs ``test=reset_core``, ``reset_ring``,               passes
                  step: an access performed twice or unsent                    domain's synchronized reset                                  ``reset_both``
-DR-07  medium    The north strip is too dense (70 to 98% local density)       Banks low over a 5.4 um south strip; north strip 40.2 um;    run 28 (RTL of a4ca201): 2 of 736 bins over 60%,        open
-                                                                              edge strips 10 um (plan 5.3); no wire-length improver        worst 62.4%, both in channels between macros
+DR-07  medium    The north strip is too dense (70 to 98% local density)       Banks low over a 5.4 um south strip; north strip 40.2 um;    run 29 (release 1.3): 2 of 736 bins over 60%, worst     open
+                                                                              edge strips 10 um (plan 5.3); no wire-length improver        60.7%, both bank logic in channels between macros
+                                                                                                                                           run 28 (release 1.2): 2 bins over 60%, worst 62.4%
                                                                                                                                            run 25 (release 1.1): 0 of 736 bins over 60%, worst
                                                                                                                                            58.9%, routed and signed off (SIGNOFF PASS)
                                                                                                                                            run 12 (release 1.0): 4 bins over 60%, worst 63.4%

@@ -92,10 +92,9 @@ of run 16 were 18 to 22 ps above the block on every output). The wire
 from the port buffer to the pin is not in the table either, so an output
 whose buffer lies far from its pin is optimistic. The flow places every
 port buffer at its pin from commit 1b4621a (the placed-design check fails
-on one over 10 um away). On release 1.2's database (run 28) every arc of
-the SS, TT and FF models is within 1.5, 1.2 and 1.1 ps of the block at
-both loads (``runs/2026-12-28_28_handoff.txt``), and on release 1.1's
-(run 25) within 1.4, 1.2 and 1.1 ps. Release 1.0's database (run 18)
+on one over 10 um away). On release 1.3's database (run 29) every arc of
+the SS, TT and FF models is within 1.1, 0.9 and 0.8 ps of the block at
+both loads (``runs/2026-12-28_29_handoff.txt``). Release 1.0's database (run 18)
 predates that change: four of its outputs (``tx_rsp_valid``,
 ``miss_valid``, ``miss_va_page[10]`` and ``inv_done``), whose buffers lie
 38 to 58 um from their pins, are 7.8 to 24.0 ps faster in its model than
@@ -125,18 +124,18 @@ block against it.
 
 The block's own clock check (``make clock-check``) measured the following
 insertion delays from the clock ports to every flop and macro clock pin
-on release 1.2's final database (run 28) with its extracted SPEF, in both
+on release 1.3's final database (run 29) with its extracted SPEF, in both
 modes alike.
 
 ==========  ======  ========  =========  ========  =========
 Clock       Corner  Earliest  Mean       Latest    Skew
 ==========  ======  ========  =========  ========  =========
-clk         SS      202.8 ps  234.6 ps   265.5 ps  62.7 ps
-clk         TT      155.3 ps  180.9 ps   204.6 ps  49.4 ps
-clk         FF      130.2 ps  153.3 ps   174.5 ps  44.3 ps
-ring_clk    SS       57.7 ps   59.8 ps    61.9 ps   4.2 ps
-ring_clk    TT       43.9 ps   45.8 ps    47.8 ps   3.9 ps
-ring_clk    FF       36.2 ps   38.2 ps    40.2 ps   4.0 ps
+clk         SS      203.7 ps  242.7 ps   275.2 ps  71.5 ps
+clk         TT      158.3 ps  187.7 ps   213.9 ps  55.6 ps
+clk         FF      135.0 ps  159.3 ps   182.8 ps  47.8 ps
+ring_clk    SS       58.2 ps   60.0 ps    62.9 ps   4.7 ps
+ring_clk    TT       44.3 ps   46.1 ps    48.8 ps   4.5 ps
+ring_clk    FF       36.6 ps   38.5 ps    41.2 ps   4.6 ps
 ==========  ======  ========  =========  ========  =========
 
 The port budgets below count from the mean arrival, so the top's
@@ -162,9 +161,10 @@ nearest the mean arrival (``-reference_pin``), so they apply where the
 block's netlist is timed flat. The resets ``rst_n`` and ``ring_rst_n`` are
 bounded to one core period and have no hold check.
 
-The block's worst hold slack on release 1.2 is +10.2 ps at FF (sign-off,
-run 28), on a scan path inside the miss queue, and its worst output hold
-slack is +28.6 ps at FF. A top
+The block's worst hold slack on release 1.3 is +10.1 ps at FF (sign-off,
+run 29), on the ring input ``ring_in_data[13]``. Its worst output hold
+slack is +35.5 ps at FF (``tx_rsp_pa[18]``, an OpenSTA session on
+sign-off's FF parasitics with the ``func`` constraints). A top
 that times the block flat with other drivers and loads on its ports can
 read these port paths differently, and repairs them on its side of the
 boundary.
@@ -202,7 +202,7 @@ on the M9 pins. The netlist has no supply ports.
 5. Supply
 ---------
 
-The block draws 58.1 mW at TT (0.70 V) in the workload of run 28 (58.14
+The block draws 58.3 mW at TT (0.70 V) in the workload of run 29 (58.29
 mW), so each rail carries 83 mA. The
 specification allows 3% of static drop, 21 mV a rail, and the drops of the
 top and of the block add.
@@ -213,15 +213,14 @@ The block is signed off with the feed model of section 5.5.1 of
 at 45.8 um over the block, which gives each net a bump every 64.8 um in x
 and y, and each bump feeds one 1.8 x 1.8 um point on the nearest M9 strap
 of its net. Sign-off's ``ir`` gives the following drops with the grid of
-``flow/pdn.tcl``: with the bump model on run 28's final database (run 25:
-VSS 2.09%, VDD 1.64%), and
+``flow/pdn.tcl``: with the bump model on run 29's final database, and
 with the default feed on run 08's routed database with its grid replaced
 by this one.
 
 =======================================  ===============  ===============
 Feed                                     VSS              VDD
 =======================================  ===============  ===============
-Bump model (``[power]`` sources)         2.33% (16.3 mV)  1.59% (11.2 mV)
+Bump model (``[power]`` sources)         2.52% (17.7 mV)  1.74% (12.2 mV)
 Every M9 pin along its length (default)  0.47% (3.3 mV)   0.43% (3.0 mV)
 =======================================  ===============  ===============
 
@@ -238,37 +237,23 @@ The top must therefore provide the following.
   alternating.
 - Each bump joined through its pad and V9 to at least the M9 strap of its
   net nearest its centre.
-- At most 4.7 mV (0.67%) of drop from the supply at the bumps to the
+- At most 3.3 mV (0.47%) of drop from the supply at the bumps to the
   block's M9 pins, at 83 mA a rail, so that the two levels stay within 3%.
 - A top whose bump map is sparser, or offset from the model's, gives its
   bump points to the block so that ``ir`` is run again with them.
 
-6. Views of release 1.2
+6. Views of release 1.3
 -----------------------
 
-Release 1.2 of the views was made by ``make handoff`` (commit 80afdc3)
-from the final database of run 28, routed to GDS with 0 router
-violations and 0 judged DRC markers. Run 28 was ``make signoff`` from a
-clean checkout of commit a4ca201 through the third ECO round, then round
-``eco4`` of commit 80afdc3 in the same folder. The release run passed
-every check on it (SIGNOFF PASS; the README gives the figures). The views
-carry that run's clock tree (section 3) and the supply pins of section 4.
-``make handoff-check`` passed on them (664 signal pins in the abstract,
+Release 1.3 of the views was made by ``make handoff`` (commit 1339bf0)
+from the final database of run 29, ``make signoff`` from a clean checkout
+of commit d24dff0, routed to GDS with 0 router violations and 0 judged
+DRC markers. The release run passed every check on it (SIGNOFF PASS; the
+README gives the figures). The views carry that run's clock tree
+(section 3) and the supply pins of section 4. ``make handoff-check`` passed on them (664 signal pins in the abstract,
 the netlist and the pin order), and ``make handoff-model-check`` passed
-(section 2). Release 1.2 carries the RTL of a4ca201, and releases 1.1
-and 1.0 the RTL of c507873.
-
-Release 1.1 of the views was made by ``make handoff`` (commit 0ec1042)
-from the final database of run 25, ``make signoff`` from a clean
-checkout of commit 0ee7ce9, routed to GDS with 0 router violations and 0
-judged DRC markers. The whole ``signoff run`` in both modes and the
-release run passed every check on it (SIGNOFF PASS; the README gives the
-figures). The views carry that run's clock tree (section 3) and the
-supply pins of section 4. ``make handoff-check`` passed on them (664
-signal pins in the abstract, the netlist and the pin order), and ``make
-handoff-model-check`` passed (section 2). Run 24's database, from which
-the views were first made, has the same netlist and DEF.
-
-Release 1.0 was made by ``make handoff`` (commit e82a21d) from run 18's
-final database, a clean build of commit fe66f82. Its model check fails on
-four outputs (section 2).
+(section 2). Release 1.3
+has the ports, pins and outline of releases 1.1 and 1.2, so a top that
+used either takes the new views without a change of its floorplan. It
+must balance its registers that face the block against the new insertion
+delays of section 3 and keep to the smaller supply allowance of section 5.

@@ -157,7 +157,12 @@ branches.
 5. Release and hand-off
 -----------------------
 
-«HANDOFF»
+``make handoff`` of commit 1339bf0 in run 29's folder wrote the views of
+release 1.3 (its sessions took 4 min 35 s together). ``make
+handoff-check`` passed (664 signal pins in the abstract and the netlist),
+and ``make handoff-model-check`` passed: the SS, TT and FF models are
+within 1.1, 0.9 and 0.8 ps of the block on all 46 arcs of 23 ports at
+both loads (``2026-12-28_29_handoff.txt``).
 
 6. Times
 --------

@@ -4,7 +4,7 @@
    ==========================================================================
 
 Run 29: ``make signoff`` from a clean checkout of the deferred-poison RTL
-========================================================================
+=========================================================================
 
 Run 29 builds the RTL of commit d24dff0, in which bank 1's deferred
 poison reaches only the leaders in WALK (DR-19), with the flow of release
@@ -164,7 +164,22 @@ and ``make handoff-model-check`` passed: the SS, TT and FF models are
 within 1.1, 0.9 and 0.8 ps of the block on all 46 arcs of 23 ports at
 both loads (``2026-12-28_29_handoff.txt``).
 
-6. Times
+6. Flow timing
+--------------
+
+``make timing-final TIMING_VARIANT=eco4 NUM_CORES=8``, run after the
+hand-off in the same folder, read the flow's own SPEF of round ``eco4``
+one session a corner::
+
+    func slow: worst slack max 4.7, worst slack min 23.3
+    func fast: worst slack max 220.5, worst slack min 10.1
+
+Each equals sign-off's figure to 0.1 ps. The shift mode read setup
++5,104.9 ps and hold +32.0 ps at the slow corner, against sign-off's
++5,102.5 ps and +23.3 ps, because the flow leaves out the registers
+behind clock gates in that mode.
+
+7. Times
 --------
 
 ====================================  ==============
@@ -180,10 +195,9 @@ Sign-off and own checks               11 min
 Record run and release run            16 min
 ====================================  ==============
 
-7. What was not checked
+8. What was not checked
 -----------------------
 
-``make timing-final`` was not run on this database. The 76 violations
-that round ``eco4``'s router found on an unchanged database were not
-traced to a cause. DR-07's bar (every bin under 60%) is missed by two
+The 76 violations that round ``eco4``'s router found on an unchanged
+database were not traced to a cause. DR-07's bar (every bin under 60%) is missed by two
 bins, by 0.7 and 0.1 points.

@@ -122,8 +122,9 @@ Closed:
   and their checks.
 - Flow timing against sign-off: `make timing-final` reads the SPEF before
   and after the constraints, one session a corner, in sign-off's order.
-  On run 24's final database it read setup +17.4 ps at SS and hold
-  +9.9 ps at FF, equal to sign-off.
+  On run 29's final database (`make timing-final TIMING_VARIANT=eco4`)
+  it read setup +4.7 ps at SS and hold +23.3 ps at SS and +10.1 ps at FF,
+  equal to sign-off.
 - `scripts/check_macro_views.tcl` requires eight 256x64 and two 256x128
   macros and no other in the final netlist and layout; the bad case
   `tests/cases/flow/netlist_final_256x256.v` fails it.
@@ -170,7 +171,6 @@ Open:
   it changes no net. On run 29 it did so for 37 min and reported 76
   violations in its first iterations, which it cleared; their cause was
   not traced.
-- `make timing-final` was not run on release 1.3's database.
 - A clean build takes about 4 h 05 min of stage time here to the end of
   `make signoff` on 15 threads (run 29: synthesis to global route 17 min,
   base detailed route with fill and report 1 h 01 min, ECO rounds 35 to
